@@ -1,0 +1,181 @@
+========================
+marapi-tdi Design Review
+========================
+
+Before design work, the plan was reviewed against the requirements by working concrete
+cases through it: area and pins against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own hazards. Findings
+R1 to R14 come from that review and were fixed in the plan. A second review of the line
+control, the drift generations and the metrology resets gave R15 to R20. Each of these held
+for the plan, and each is fixed by the rules of the marapi-tdi Specification and the
+Interface Specification. Every case was found by reading, and nothing was run. No
+requirement was eased.
+
+The last column names the testbench run (workload, nodrift, extremes, backpressure400,
+backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
+run of the other lane setting (lanes3), or the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - All 512 beats come back to back at slope +28/1024, 7 offset steps a partition row.
+       Each row takes 135 cycles while a row arrives every 128, so row 3 starts 21 cycles
+       late and the first beat leaves after about 35 cycles, against 20.
+     - serious
+     - Every row is resampled in at most 128 cycles at full drift. With two lanes the tap
+       fetch reads one pair ahead, so a step costs no cycle. Three lanes absorb the steps
+       with their spare rate.
+     - workload (rows back to back at full drift, output_latency_cycles), lanes3
+   * - R2
+     - With one accumulator macro per half partition, partition 0's row-3 sums come from
+       one lane at one beat every two cycles. A line needs 575 of its 576 output cycles
+       without drift and 579 at full drift, so each line starts later than the last until
+       the slots run out.
+     - serious
+     - The accumulator is banked by pair parity, and the lanes take neighbouring columns.
+       A line needs 512 output cycles.
+     - workload (eight lines or more, line_cycles, latency not growing), nodrift
+   * - R3
+     - Slots are never marked valid. After a core reset, rows 1 to 3 of the first line add
+       into slots that no row 0 opened, and an output leaves with old or unknown sums. A
+       dropped line or a change of line step leaves the same gap.
+     - serious
+     - Each slot is free, open or complete, and a reset frees it. A slot opens, cleared,
+       by the keep decision at a line start. Contributions to a slot that is not open are
+       discarded, and only complete slots are read out. The Interface Specification
+       states which output lines leave.
+     - core_reset, lost_beat, backpressure_long
+   * - R4
+     - ``out_ready`` is low for 400 cycles after row 3 of line L. If partition 0's
+       cut-through sums are not stored, its lanes wait, and the next line's row 2
+       overwrites the unread row 3 by cycle 321 without ``sts_overflow``.
+     - serious
+     - Every partition writes its row-3 sums into their slot and never waits on
+       ``res_ready``. The merger takes cut-through pairs only while it can.
+     - backpressure400, backpressure_long
+   * - R5
+     - ``met_rst_n`` is asserted between a packet header and its payload. The parser then
+       takes the next header as payload and broadcasts a wrong write to every partition.
+       A core reset in mid-packet does the reverse.
+     - serious
+     - Headers are marked by bit 31. Either reset resets the parser, which discards words
+       until the next header, so a packet cut by a reset is lost whole.
+     - met_reset, core_reset (each in mid-packet, then a write in the first cycle after)
+   * - R6
+     - Row 2's phase entries for line n+1 are written across the start of line n+1, so the
+       rows of one line use different drift. A slope reversal from +28/1024 to -28/1024
+       read from live registers splits a row with a jump of 21 columns.
+     - serious
+     - Drift and registers are copied at each line start, and the next line is built
+       from the copy alone (see also R19).
+     - midline_writes (samples and writes mid-line and mid-row, slope reversal)
+   * - R7
+     - With one accumulator macro per half partition, three lanes put two lanes on one
+       two-port macro and leave no port for the readout. Choosing the lane count by cell
+       count was held to pad the design.
+     - serious
+     - Pair-parity banking serves two and three lanes. With three lanes a pair assembler
+       hands the accumulator whole pairs only, so no forwarding is needed. The
+       specification gives both port schedules. The sizing rule stands, because the
+       customer accepts one to three lanes and the third lane absorbs offset steps. One
+       lane cannot keep a 576-cycle line and is not used.
+     - workload at the chosen setting, lanes3
+   * - R8
+     - A lost beat brings ``in_sol`` at beat 511, and the resampler waits for a row that
+       never completes.
+     - minor
+     - ``in_sol`` always restarts the line. A cut line is discarded with every output it
+       could feed (R18), and beats past 511 are dropped. The first accepted beat is the
+       one sampled at the reset's release edge.
+     - lost_beat, core_reset
+   * - R9
+     - A slope of 32/1024 reaches column -17, beyond the halo.
+     - minor
+     - The drift unit clamps the slope to 28/1024 and the offsets so that the shift stays
+       within +-14 columns, and sets ``sts_clamped``.
+     - extremes
+   * - R10
+     - The FIFO's asynchronous reset can hand over a half-cleared word.
+     - minor
+     - The FIFO storage has no reset. Each side is reset by either reset pin and released
+       by its own synchronizer, and ``met_ready`` stays low until the read side's release
+       is confirmed (R20).
+     - met_reset (resets at varied phases in mid-traffic)
+   * - R11
+     - Lane b's last pair lands a cycle after lane a's, and the first beat needs column 1
+       as well, so the latency estimate was one cycle short.
+     - minor
+     - The estimate is 16 cycles with 4 in hand, and the specification lists the stations.
+     - workload (output_latency_cycles)
+   * - R12
+     - The plan called 576 cycles the partition's work while also calling 64 of them
+       spare.
+     - minor
+     - The work is 1,024/lanes cycles a line (512 with two lanes, 344 with three), and
+       the specification derives the row counts.
+     - workload (line_cycles)
+   * - R13
+     - A slot change inside a pair would need two accumulator words in one cycle.
+     - minor
+     - The line step is set per row and is the same for every column, so the slot never
+       changes within a row.
+     - line_step
+   * - R14
+     - Every macro pin lies on one edge and the five macros stack in one column, so three
+       pin edges face south and the rule of keeping pin edges off the port side cannot
+       hold.
+     - minor
+     - Every pin edge faces a logic channel, and none lies within 200 um of the port edge
+       (386 um in the floorplan script's stack).
+     - floorplan check, partition placement
+   * - R15
+     - Each partition decided overflow alone, so one output line could be lost in some
+       partitions and kept in others, and the merger would join parts of different lines.
+     - serious
+     - The top decides keep for every line from its busy bits, sends it as ``pix_keep``
+       with ``pix_sol`` and drives ``sts_overflow``. The merger checks that the partitions
+       present the same ``res_slot``.
+     - backpressure_long (exact set of lines that leave), backpressure400
+   * - R16
+     - A change of the along-scan line step left stale sums in a slot or slots that were
+       never opened.
+     - serious
+     - The step is set per row, 0 or 1, the same for every column. Slots open by line
+       count and are cleared when they open, every contribution to an open slot adds, and
+       completion follows the line count.
+     - line_step
+   * - R17
+     - The first line after a reset used phase-table entries that were never written.
+     - serious
+     - The first line after a reset is a priming line that keeps no output, so its
+       contributions are discarded. The first output that can leave is P+2.
+     - core_reset
+   * - R18
+     - An early start-of-line damaged four output lines, but only one was discarded.
+     - serious
+     - A cut line n discards every output it could feed (n-3 to n+1), and the next line
+       is a priming line.
+     - lost_beat
+   * - R19
+     - The drift copy was replaced at the next line start before row 3 of the next line
+       had been built from it.
+     - serious
+     - Three generations (live, shadow at the line start, build copy when row 0 of the
+       next line is built). All four rows of line n+1 are built from the copy taken at the
+       start of line n.
+     - midline_writes
+   * - R20
+     - The metrology port accepted words during a core reset and could miss a short
+       reset of the other domain.
+     - serious
+     - Each FIFO side is reset asynchronously by either reset pin and released by its
+       own synchronizer. ``met_ready`` stays low until the read side's release is
+       confirmed.
+     - core_reset, met_reset

@@ -1,0 +1,621 @@
+===================================
+marapi-tdi Interface Specification
+===================================
+
+marapi_tdi sits between the link deserializer, which delivers the sensor's pixels, and the
+framer, which takes the finished lines. A metrology controller on its own clock delivers
+interferometer samples and register writes as in-band packets. All signal pins lie on the
+south edge of the block. This document gives every port and register, the format and timing
+of each interface, and the outcome wherever two requests can meet on one address or
+resource. The function behind it is described in the marapi-tdi Specification.
+
+Top ports
+=========
+
+Every input is registered at the pins before use, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 10 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 118 MHz (8.474 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously.
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - Ingress beat.
+   * - ``in_sol``
+     - in
+     - 1
+     - clk
+     - Start of line, with beat 0 of row 0.
+   * - ``in_data``
+     - in
+     - 96
+     - clk
+     - Lane l in bits [12l+11:12l], one 12-bit pixel per lane.
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Output beat.
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - Framer ready.
+   * - ``out_sol``
+     - out
+     - 1
+     - clk
+     - First beat of an output line.
+   * - ``out_data``
+     - out
+     - 32
+     - clk
+     - Sum of the even column in [15:0], of the odd column in [31:16].
+   * - ``met_clk``
+     - in
+     - 1
+     -
+     - Metrology clock, 50 MHz (20 ns), asynchronous to clk.
+   * - ``met_rst_n``
+     - in
+     - 1
+     -
+     - Metrology reset, active low, asserted asynchronously.
+   * - ``met_valid``
+     - in
+     - 1
+     - met_clk
+     - Metrology word offered.
+   * - ``met_ready``
+     - out
+     - 1
+     - met_clk
+     - Metrology word accepted at this edge if ``met_valid`` is high.
+   * - ``met_data``
+     - in
+     - 32
+     - met_clk
+     - Metrology word.
+   * - ``sts_overflow``
+     - out
+     - 1
+     - clk
+     - An output line was lost because no slot was free. Sticky.
+   * - ``sts_clamped``
+     - out
+     - 1
+     - clk
+     - The drift unit clamped a sample. Sticky.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Holds clock gates open and bypasses reset synchronizers. 0 and static in
+       functional mode.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 20
+     -
+     - Chains 4p to 4p+3 in partition p, 16 to 18 at the top on clk, 19 at the top on
+       met_clk.
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - Same numbering. Tied to 0 in the RTL and connected by scan insertion.
+
+.. list-table:: Port timing
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+   * - ``in_*``, ``out_ready``, ``rst_n``, ``test_mode``, ``scan_en``
+     - func
+     - 3.8 ns on clk
+     -
+   * - ``out_valid``, ``out_sol``, ``out_data``, ``sts_*``
+     - func
+     -
+     - 3.4 ns on clk
+   * - ``met_valid``, ``met_data``, ``met_rst_n``, ``met_ready``
+     - func
+     - 10 ns on met_clk
+     - 10 ns on met_clk
+   * - every port (chain 19 on met_clk, the rest on clk)
+     - shift
+     - 20 ns
+     - 20 ns
+
+The budgets count from the mean clock arrival at the registers. Inputs are driven by an
+sg13g2_buf_4 and outputs load 10 fF.
+
+Ingress
+=======
+
+A line is 512 beats, rows 0 to 3 of 128 beats each. In beat b of row r, lane l carries the
+pixel of column 128l + b, and all eight lanes carry a pixel in every beat. A beat is taken
+at every rising clk edge at which ``in_valid`` is high. ``in_sol`` is high with beat 0 of
+row 0 and low otherwise. The ingress has no ready, and beats may come back to back or with
+gaps. The line period, from one ``in_sol`` beat to the next, must be at least 576 cycles.
+
+The top accepts beats as follows.
+
+- A beat with ``in_sol`` high always starts a new line at row 0, beat 0.
+- A beat without ``in_sol`` is accepted only while the current line has fewer than 512
+  beats. Beats after beat 511 are dropped.
+- Beats before the first ``in_sol`` after a core reset are dropped.
+- If a line has fewer than 512 beats when the next ``in_sol`` comes, it is a cut line. Its
+  effect on the outputs is given in section Output lines.
+
+Output
+======
+
+An output line is 512 beats. Beat k carries the 16-bit sums of columns 2k (``out_data[15:0]``)
+and 2k+1 (``out_data[31:16]``), unsigned. ``out_sol`` is high on beat 0. A column that
+received no contribution reads 0. A beat transfers at a rising clk edge at which
+``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and
+``out_ready`` is low, ``out_valid``, ``out_sol`` and ``out_data`` hold. ``out_valid`` may
+fall between beats of a line, so the framer must not rely on gap-free lines. Output lines
+leave in increasing line number, each whole, in column order.
+
+With the framer ready, a line takes 512 output cycles, and the line period at the output is
+at most 576 cycles. The output latency is counted from the rising edge at which the input
+register samples beat 511 of input line L+3 to the rising edge at which beat 0 of output L
+transfers. It is at most 20 cycles.
+
+The framer can hold ``out_ready`` low without stopping the ingress, because the sums wait
+in their slots. Output L must have left completely by the start of input line L+7, which
+reuses its slot. With 576-cycle lines and the framer otherwise ready, a single stall shorter
+than about 1,260 cycles loses no line. That is three line periods (1,728 cycles) less the
+466 cycles from the start of line L+4 to the last beat of output L at the latency goal. A
+longer stall loses whole lines and sets ``sts_overflow``.
+
+Metrology port
+==============
+
+Handshake and crossing
+----------------------
+
+A word transfers at a rising ``met_clk`` edge at which ``met_valid`` and ``met_ready`` are
+both high. ``met_ready`` comes from a register and is low when the 8-word FIFO cannot take
+another word, while either side of the FIFO is in reset, and after a reset until the write
+side has seen, through a two-flop synchronizer, that the read side has left reset. The
+ready register counts the word in the pin register and the word that may transfer at the
+current edge, so a word offered while ``met_ready`` is high always has room.
+
+The pins are registered on ``met_clk``, and a word that transfers at one edge is written
+into the FIFO at the next. Its write pointer crosses to clk through two flops, and the
+word is loaded into the read register at the following clk edge, where the packet parser
+takes it. After a reset, the read side leaves reset at the second clk edge at which both
+reset pins are high and marks itself alive one clk edge later. The write side sees that
+through two ``met_clk`` flops, and ``met_ready`` rises at the next ``met_clk`` edge.
+
+Packets
+-------
+
+Words are headers or payload words. A packet is a header followed by its payload words.
+
+.. list-table:: Word format
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - word
+     - bits
+     - content
+   * - header
+     - [31]
+     - 1
+   * -
+     - [30:28]
+     - type: 0 DRIFT, 1 WRITE, others reserved
+   * -
+     - [27:12]
+     - ignored
+   * -
+     - [11:0]
+     - register address (WRITE), ignored otherwise
+   * - payload
+     - [31]
+     - 0
+   * -
+     - [30:16]
+     - ignored
+   * -
+     - [15:0]
+     - data
+
+.. list-table:: Packet types
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - type
+     - payload words
+     - effect
+   * - 0, DRIFT
+     - 4
+     - One drift sample, fields below.
+   * - 1, WRITE
+     - 1
+     - Writes payload[15:0] to the address in header[11:0].
+   * - 2 to 7
+     - any
+     - None. Payload words are discarded until the next header.
+
+.. list-table:: Drift sample fields
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - word
+     - bits
+     - field
+   * - W1
+     - [15:0]
+     - shift, signed, 1/256 column: the cross-scan shift at column 512 of row 0
+   * - W2
+     - [15:0]
+     - yaw, signed, 1/256 column per stage row
+   * - W3
+     - [15:0]
+     - mag, signed, 2^-16 column per column
+   * - W4
+     - [3:0]
+     - along-scan line step of rows 0 to 3, bit r = step_r. Bits [15:4] are ignored.
+
+The drift unit clamps each sample to full drift and sets ``sts_clamped`` when it does. The
+formulas are in the marapi-tdi Specification, section Drift.
+
+A packet is committed within 40 clk cycles after its last word transfers at ``met_``.
+Committed means that its sample or partition write is live in every partition, or that its
+CLEAR write has acted on the status pins. A packet is committed whole or not at all, and
+packets are committed in the order in which they arrive, because the parser holds the next
+word while the drift unit sends a sample.
+
+Registers
+=========
+
+The port is write-only. Status is visible on the ``sts_`` pins.
+
+.. list-table:: Address map
+   :header-rows: 1
+   :widths: 14 18 10 10 48
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - 0x000
+     - CLEAR
+     - [1:0]
+     - none
+     - Bit 0 = 1 clears ``sts_overflow``, bit 1 = 1 clears ``sts_clamped``. Other bits
+       are ignored.
+   * - 0x100
+     - ROW_ENABLE
+     - [3:0]
+     - 0xF
+     - Bit r = 0 makes stage row r contribute 0. Other bits are ignored.
+   * - 0x101 to 0x104
+     - DARK_OFFSET_0 to DARK_OFFSET_3
+     - [11:0]
+     - 0
+     - Dark level of stage rows 0 to 3, subtracted with saturation at 0 before
+       resampling. Present from the dark-level ECO on.
+   * - other
+     -
+     -
+     -
+     - No effect.
+
+The top forwards every write to 0x100 to 0x1FF, unfiltered, on the ``cfg_`` broadcast with
+``cfg_addr`` = address[7:0], and each partition decodes its own registers. ROW_ENABLE and
+DARK_OFFSET follow the generation rule of section Configuration and drift against the
+line.
+
+.. list-table:: Status outputs
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - pin
+     - set when
+     - cleared by
+   * - ``sts_overflow``
+     - A non-priming line starts and the slot of its output is still busy.
+     - CLEAR bit 0, or a core reset.
+   * - ``sts_clamped``
+     - The drift unit clamps the slope or an offset of a sample.
+     - CLEAR bit 1, or a core reset.
+
+Partition ports
+===============
+
+Every partition port lies on the partition's south edge and is registered inside the
+partition, except ``res_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 70
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's synchronized core reset. The partition synchronizes it again (two flops,
+       asynchronous assertion, bypassed in ``test_mode``).
+   * - ``part_id``
+     - in
+     - 2
+     - Partition number, tied at the top (0 to 3).
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Chains of this partition. ``scan_out`` is tied to 0 in the RTL.
+   * - ``pix_valid``
+     - in
+     - 1
+     - An accepted ingress beat.
+   * - ``pix_sol``
+     - in
+     - 1
+     - Line start, with beat 0.
+   * - ``pix_keep``
+     - in
+     - 1
+     - With ``pix_sol``: open slot (n+1) mod 8 for the line n that starts.
+   * - ``pix_lane_a``
+     - in
+     - 12
+     - Pixel of column 256p + b.
+   * - ``pix_lane_b``
+     - in
+     - 12
+     - Pixel of column 256p + 128 + b.
+   * - ``pix_halo``
+     - in
+     - 12
+     - Beats 0 to 15: column 256p + 256 + b (east, 0 for p = 3). Beats 112 to 127:
+       column 256p - 128 + b (west, 0 for p = 0). Other beats: 0.
+   * - ``drift_valid``
+     - in
+     - 1
+     - A drift beat.
+   * - ``drift_row``
+     - in
+     - 2
+     - Stage row of the beat.
+   * - ``drift_offset``
+     - in
+     - 13
+     - offset_r, signed, 1/256 column.
+   * - ``drift_slope``
+     - in
+     - 12
+     - slope_r, signed, 2^-16 column per column.
+   * - ``drift_step``
+     - in
+     - 1
+     - step_r, the along-scan line step of the row.
+   * - ``cfg_valid``
+     - in
+     - 1
+     - A register write.
+   * - ``cfg_addr``
+     - in
+     - 8
+     - Offset in the partition range 0x100 to 0x1FF.
+   * - ``cfg_data``
+     - in
+     - 16
+     - Write data.
+   * - ``res_valid``
+     - out
+     - 1
+     - Result pair offered.
+   * - ``res_ready``
+     - in
+     - 1
+     - Result pair taken at this edge if ``res_valid`` is high. Not registered inside.
+   * - ``res_sol``
+     - out
+     - 1
+     - First pair of an output line.
+   * - ``res_slot``
+     - out
+     - 3
+     - Output line number mod 8 of the line being sent, valid with ``res_valid``.
+   * - ``res_data``
+     - out
+     - 32
+     - Pair of sums, even column in [15:0].
+
+The ``pix_`` stream carries exactly the accepted beats, so every partition sees the same
+lines and applies the same cut rule. The ``drift_`` interface carries a sample as four
+beats in consecutive cycles, rows 0 to 3, row 3 last. The partition stages rows 0 to 2 and
+updates its live drift for all four rows together after row 3. The ``cfg_`` interface
+carries one write per ``cfg_valid`` cycle. The ``res_`` interface is valid/ready, one pair
+of one output line per transfer, pairs 0 to 127 in order, with ``res_sol`` on pair 0.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - resource
+     - requests
+     - outcome
+   * - row-buffer ring
+     - Row writer (port A) against tap fetch (port B).
+     - A row is read from its west end once its last beat is taken, and every word is
+       read after it has been written. The ring slot is written again three rows later,
+       after the row has been read. No address is read and written in one cycle. A cut
+       line's new row 0 reuses the abandoned row's slot, which is never read.
+   * - accumulator port A
+     - Accumulate read against readout read.
+     - The accumulate read wins, and the readout waits for the next free cycle.
+   * - accumulator port B
+     - Write-back against slot clear.
+     - The write-back wins. The clear of an opened slot ends within 128 cycles of the
+       line start, before the first contribution to that slot.
+   * - accumulator word
+     - Accumulate read against a write-back in flight to the same word.
+     - Cannot occur, because two visits to one word are at least one row apart. The RTL
+       asserts it. A readout read of a word follows its write-back.
+   * - phase table
+     - Consumption read against generator write.
+     - The read wins. The generator writes a row only after that row of the current
+       line has been read.
+   * - slot
+     - Contribution against a slot that is not open.
+     - The contribution is discarded.
+   * - busy bit
+     - Keep decision against the clearing of the same busy bit in one cycle.
+     - The bit counts as free, and the output is kept.
+   * - merger
+     - Four partitions' results.
+     - Fixed order: partition 0 pairs 0 to 127, then partitions 1, 2 and 3. The four
+       partitions always present the same ``res_slot``, and the RTL asserts it.
+   * - status bit
+     - CLEAR write against a set event in the same cycle.
+     - The set wins, and the bit stays 1.
+   * - packet parser
+     - A header arriving before the current packet is complete.
+     - The open packet is lost whole, and the header starts a new packet.
+   * - packet parser
+     - A payload word with no open packet.
+     - Discarded.
+   * - live drift
+     - A line start during the four drift beats of a sample.
+     - The shadow takes the old sample for all four rows, because the partition updates
+       them together after row 3.
+   * - generations
+     - A packet against a line start.
+     - See section Configuration and drift against the line.
+
+Configuration and drift against the line
+----------------------------------------
+
+Each partition keeps three generations of its drift and registers. Live values change when
+a packet is committed. The shadow is copied from live when the partition registers
+``pix_sol``, and the phase generator copies the shadow into its build copy when it starts
+building the next line. Line m is therefore resampled with the values that were live at the
+start of line m-1.
+
+For a packet whose last word transfers at ``met_``, the outcome is as follows, with line n
+the line whose ``in_sol`` comes next.
+
+- If the last word transfers at least 100 clk cycles before the ``in_sol`` beat of line n,
+  the packet is used first by line n+1.
+- If it transfers less than 100 cycles before that beat, it is used first by line n+1 or
+  by line n+2. The order is free, and the testbench does not send packets in this window.
+
+The same holds for a drift sample, for ROW_ENABLE and for DARK_OFFSET. A CLEAR write acts
+on the status pins when it is committed and does not depend on the line.
+
+Resets
+======
+
+Edge E is the second rising clk edge at which ``rst_n`` is high, the edge at which the
+synchronized core reset releases. The ingress pins are registered by flops that take their
+reset from the pin, so they already sample at edge E.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - ``rst_n`` alone
+     - ``met_rst_n`` alone
+   * - lost
+     - Every line in progress, every slot, every output line that has not left
+       completely (a line cut by the reset stops where ``out_valid`` falls), the busy
+       bits, the FIFO contents and the open packet. Live drift becomes 0, ROW_ENABLE 0xF,
+       DARK_OFFSET 0, both statuses 0.
+     - The FIFO contents and the open packet.
+   * - continues
+     - Nothing in the clk domain. The metrology write side is held in reset.
+     - Lines, slots, outputs, statuses, live drift and registers. A packet whose last word
+       transferred less than 40 cycles before the assertion is committed whole or lost
+       whole, and the order is free.
+   * - during the reset
+     - Ingress beats are dropped, ``out_valid`` is low, ``met_ready`` is low.
+     - ``met_ready`` is low.
+   * - first access after
+     - An ``in_sol`` beat sampled at edge E is accepted and starts line P, a priming
+       line. A beat sampled before edge E is dropped.
+     - A word offered at the first ``met_clk`` edge at which ``met_ready`` is high is
+       accepted. The parser discards words until the next header, so it is processed if
+       it is a header.
+
+After a core reset, ``met_ready`` rises again once the write side has left reset and has
+seen the read side's release, so the metrology port's first access follows the same rule
+as after a metrology reset. A reset pulse on either pin, however short, resets both sides
+of the FIFO, because each side's reset is asserted asynchronously by either pin.
+
+Output lines
+============
+
+Line numbers n count the ``in_sol`` beats that the top accepts. The first line after a core
+reset, and the line right after a cut line, are priming lines. Output L is fed by input
+lines L-1 to L+3. Output L leaves exactly when all of the following hold:
+
+- line L-1 started as a non-priming line,
+- the slot of output L was free when line L-1 started, so output L was kept,
+- none of lines L-1 to L+3 is a cut line,
+- the core was not reset before output L left.
+
+Output L leaves once row 3 of line L+3 has been resampled, so it waits while line L+3 has
+not arrived. A line that is not kept because its slot was busy sets ``sts_overflow``. A
+priming line never keeps its output and never sets ``sts_overflow``.
+
+.. list-table:: Consequences
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - output lines
+   * - core reset, first line P
+     - P and P+1 never leave. P+2 is the first output that can leave.
+   * - cut line m
+     - Outputs m-3 to m+1 are lost, and m+2 is lost because line m+1 is priming. Output
+       m-4 and earlier, and m+3 and later, leave.
+   * - overflow at the start of line n
+     - Output n+1 is lost whole, and every other output leaves.
+   * - metrology reset
+     - No output is affected.

@@ -1,0 +1,894 @@
+========================
+marapi-tdi Specification
+========================
+
+Design
+======
+
+marapi-tdi is the rotation and scale TDI compensator of a reticle inspection sensor ASIC.
+The inspection head carries four of these ASICs behind one 4,096-column hybrid TDI sensor,
+and each ASIC handles 1,024 columns. Every line brings four stage rows of 12-bit pixels.
+The interferometer measures stage yaw and magnification drift, which shift each column
+cross-scan by a different amount. Every sample is therefore resampled cross-scan with a
+4-tap, 32-phase polyphase kernel and added into the line slot of its column. Finished lines
+leave on a 32-bit valid/ready stream, two columns a beat.
+
+The block is built in IHP SG13G2 at 118 MHz (8.474 ns). The top level, ``marapi_tdi``,
+holds the lane distributor, the metrology receiver, the drift unit, the configuration
+decoder and the output merger. It contains four copies of one hardened partition,
+``tdi_partition``, placed as ``u_partition_0`` to ``u_partition_3``. Partition p owns
+columns 256p to 256p+255 and five SRAM macros, so the block holds twenty macros.
+
+The ports, registers, packet formats and every ordering rule that you can observe at the
+pins are given in the Interface Specification. This document describes the function, the
+architecture that implements it and the physical plan.
+
+Function
+========
+
+Geometry
+--------
+
+The ASIC has 1,024 columns, c = 0 to 1023. Partition p owns columns 256p to 256p+255, and
+its local column is x = c - 256p. A line is four stage rows, r = 0 to 3, of 128 ingress
+beats each. In beat b of row r, ingress lane l carries column 128l + b, so the line beat
+index is k = 128r + b (0 to 511).
+
+Drift
+-----
+
+The cross-scan sample position of output column c in row r is c + S/65536 columns, with
+
+.. code-block:: text
+
+   S = offset_r * 256 + slope_r * (c - 512)
+   f = floor(S / 65536)               integer shift, -14 to 14
+   phase = floor(S / 2048) mod 32     kernel phase, 5 bits
+
+The offset ``offset_r`` is in 1/256 column and the slope ``slope_r`` in 2^-16 column per
+column, so S is in 2^-16 column. The kernel reaches one column west and two columns east of
+the sample, so the taps of column c are c+f-1 to c+f+2. Because each partition receives 16
+halo columns from each neighbour, the shift must stay within +-14 columns (15 columns west
+and 16 east with the kernel's reach).
+
+Full drift is the largest drift that the halo allows. The shift stays within +-14 columns
+and the slope reaches 28/1024 column per column (1,792 in units of 2^-16). A partition row
+then moves by 255 x 1,792 / 65,536 = 6.97 columns from its first to its last column, so it
+contains at most 7 integer offset steps.
+
+The drift unit turns each interferometer sample (shift, yaw, magnification and the four
+along-scan line steps) into the four rows' values:
+
+.. code-block:: text
+
+   slope      = clamp(mag, -1792, 1792)
+   lim        = 3584 - 2 * |slope|
+   offset_r   = clamp(shift + r * yaw, -lim, lim)     for r = 0 to 3
+   step_r     = bit r of the line step field
+
+``sts_clamped`` is set when either clamp acts. The bound holds for every column, because
+``|S| <= 256 |offset_r| + 512 |slope| <= 256 (3584 - 2 |slope|) + 512 |slope| = 14 x 65536``.
+
+Kernel
+------
+
+The kernel is a cubic convolution with a = -0.5, scaled by 128, with h1 = 128 - h0 - h2 - h3.
+The following table is the definition. The taps h0 to h3 weight pixels c+f-1 to c+f+2.
+
+======= ===== ===== ===== =====   ======= ===== ===== ===== =====
+phase      h0    h1    h2    h3   phase      h0    h1    h2    h3
+======= ===== ===== ===== =====   ======= ===== ===== ===== =====
+0           0   128     0     0   16         -8    72    72    -8
+1          -2   128     2     0   17         -7    66    77    -8
+2          -4   127     5     0   18         -7    61    83    -9
+3          -5   126     8    -1   19         -6    55    88    -9
+4          -6   123    12    -1   20         -6    50    93    -9
+5          -7   120    16    -1   21         -5    44    98    -9
+6          -8   118    20    -2   22         -4    38   103    -9
+7          -9   115    24    -2   23         -4    34   107    -9
+8          -9   111    29    -3   24         -3    29   111    -9
+9          -9   107    34    -4   25         -2    24   115    -9
+10         -9   102    39    -4   26         -2    20   118    -8
+11         -9    98    44    -5   27         -1    15   121    -7
+12         -9    93    50    -6   28         -1    12   123    -6
+13         -9    88    55    -6   29         -1     9   125    -5
+14         -9    83    61    -7   30          0     5   127    -4
+15         -8    77    66    -7   31          0     2   128    -2
+======= ===== ===== ===== =====   ======= ===== ===== ===== =====
+
+Rounding
+--------
+
+With pix(g) the 12-bit pixel of global column g, and pix(g) = 0 for g < 0 or g > 1023, the
+resampled value of column c is
+
+.. code-block:: text
+
+   v = h[phase][0] * pix(c+f-1) + h[phase][1] * pix(c+f)
+     + h[phase][2] * pix(c+f+1) + h[phase][3] * pix(c+f+2)
+   y = clamp((v + 64) >>> 7, 0, 4095)
+
+The shift is arithmetic, so y is floor((v + 64) / 128) clamped to 12 bits. A row whose
+ROW_ENABLE bit is 0 contributes y = 0. It still passes through the pipeline, so its timing
+does not change.
+
+Accumulation and line step
+--------------------------
+
+Row r of input line n is added into output line
+
+.. code-block:: text
+
+   L = n - r + step_r
+
+where ``step_r`` (0 or 1) is the along-scan line step of that row, the same for every column
+of the row. Output line L can therefore receive contributions only from input lines L-1 to
+L+3. For each row r, two input lines at most (L+r-1 with step 1 and L+r with step 0) map to
+L, so a column receives at most 8 contributions. Its 16-bit sum never exceeds
+8 x 4,095 = 32,760 and never wraps.
+
+Output line L is complete when row 3 of input line L+3 has been resampled, whatever
+``step_3`` was. A column that received no contribution reads 0, because its slot is
+cleared when the slot is opened.
+
+Line timing
+===========
+
+A line is 512 ingress beats, with all eight lanes carrying one column each in every beat.
+The line period is at least 576 cycles at 118 MHz (205 kHz) from one start-of-line beat to
+the next. The ingress has no ready, and the deserializer may send all 512 beats back to
+back and then idle. The 64 spare cycles of a line therefore come after row 3, and they
+cannot absorb a stall in rows 0 to 2. Every row must be resampled in at most 128 cycles at
+full drift, or the lag carries into row 3 and from there into the output latency.
+
+A row is resampled once it is completely in the row buffers, because the west halo arrives
+in the last 16 beats of the row. Row r is therefore resampled while row r+1 arrives, and
+row 3 while the spare cycles pass and the next line's row 0 arrives.
+
+The number of resampler lanes per partition is ``RESAMPLER_LANES``. The customer plans two
+and accepts one to three. One lane needs 256 cycles per row and cannot keep a 576-cycle
+line, so the legal settings are 2 and 3, and both must work. The setting is a package
+constant, ``tdi_pkg::RESAMPLER_LANES``, with 2 as the default, and the three-lane build is
+selected with ``+define+TDI_LANES3``. It is fixed after the first synthesis at the value
+that brings the partition nearer its 16,000-cell estimate.
+
+.. list-table:: Resampling work per partition
+   :header-rows: 1
+
+   * - quantity
+     - two lanes
+     - three lanes
+   * - columns resampled per cycle
+     - 2
+     - 3
+   * - row work without steps
+     - 128 cycles
+     - 86 cycles
+   * - cost of one integer offset step
+     - 0 cycles
+     - 0 cycles
+   * - row work at full drift (7 steps)
+     - 128 cycles
+     - 86 cycles
+   * - margin against 128 cycles per row
+     - 0 cycles
+     - 42 cycles
+   * - line work (1,024/lanes, rounded per row)
+     - 512 cycles
+     - 344 cycles
+
+The customer's line period of 1,152/lanes cycles (576 at least) sets the 576-cycle line.
+With two lanes the row budget holds exactly, so an offset step must cost no cycle. The tap
+fetch therefore reads four columns a cycle into a buffer ahead of the lanes, which consume
+two or three, and a step only moves the window within that buffer.
+
+Units
+=====
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - function
+   * - lane distributor
+     - ``lane_distributor``
+     - Registers the eight lanes at the pins, counts beats, detects line starts and cut
+       lines, and sends each partition its two lanes and one halo stream (the last 16
+       columns of the lane to its west and the first 16 of the lane to its east, zero
+       beyond the ASIC's edges).
+   * - line control
+     - ``line_control``, ``status_port``
+     - Keeps the line count and the eight busy bits, makes the keep decision of every line
+       and drives ``sts_overflow``.
+   * - metrology receiver
+     - ``met_receiver``, ``async_fifo``
+     - Takes 32-bit words on ``met_clk`` and carries them to ``clk`` through an 8-word
+       asynchronous FIFO.
+   * - configuration decoder
+     - ``packet_parser``, ``config_station``
+     - Parses packets, writes the top's CLEAR register, forwards every write in the
+       partition range unfiltered on the ``cfg_`` broadcast and hands drift samples to
+       the drift unit. It holds the next word while the drift unit is busy.
+   * - drift unit
+     - ``drift_unit``
+     - Turns each sample into offset, slope and line step per stage row, clamps them and
+       sends four ``drift_`` beats to every partition.
+   * - output merger
+     - ``output_merger``, ``result_station``
+     - Takes the four result streams in column order and drives ``out_``. Results of
+       partitions 1 to 3 travel west through registered stations.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - function
+   * - register block
+     - ``register_block``
+     - Holds the live partition registers and drift, the shadow copied at each line
+       start, and decodes the partition's own register space.
+   * - row writer
+     - ``row_writer``
+     - Packs pixel pairs of both lanes and the halo and writes them into the row-buffer
+       ring.
+   * - phase generator
+     - ``phase_generator``
+     - Computes shift, phase, line step and row enable per column and row for the next
+       line from its build copy and writes them into the phase table.
+   * - tap fetch
+     - ``tap_fetch``
+     - Reads both row-buffer banks into a buffer of eight couples (four columns each)
+       ahead of the lanes, reads the phase table, and hands four taps, a phase and the row
+       enable to each resampler lane.
+   * - resampler lanes
+     - ``resampler_lane``
+     - ``RESAMPLER_LANES`` copies, each a 4-tap multiply-add with the kernel table in
+       logic, rounding and clamping.
+   * - accumulator
+     - ``accumulator``
+     - Read, add and write-back of 16-bit sums, slot states, slot clear, cut-through and
+       readout of finished slots to ``res_``.
+
+The four partitions are identical. What differs between them (column origin, edge halos)
+comes from the top, and ``part_id[1:0]`` is tied at the top.
+
+Memories
+========
+
+Every macro is a kit SRAM behind a wrapper. The BIST inputs are tied off, and A_DLY and
+B_DLY are tied to 1. Each partition holds five macros.
+
+.. list-table:: Partition memories
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - role
+     - macro
+     - wrapper
+     - organisation
+   * - accumulator banks 0 and 1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``sram_acc_bank``
+     - Bank = parity of pair j (local columns 2j and 2j+1, j = 0 to 127). Word address =
+       slot x 64 + (j >> 1). Data = {odd column sum, even column sum}. Eight slots of 64
+       words per bank.
+   * - row-buffer banks 0 and 1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``sram_row_bank``
+     - Position q = x + 16 (x = -16 to 271), pair i = q >> 1 (0 to 143), bank = i & 1.
+       Word address = ring x 72 + (i >> 1). Data[11:0] even column, [23:12] odd column,
+       [31:24] zero. Three ring slots of 72 words per bank.
+   * - phase table
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``sram_phase_table``
+     - Word address = r x 64 + (x >> 2), four columns of one row a word. Entry e of column
+       x in bits [16(x&3)+15 : 16(x&3)]: e[4:0] phase, e[9:5] f (signed), e[10] step_r,
+       e[11] row enabled, e[15:12] zero.
+
+Accumulator ports
+-----------------
+
+Port A of each accumulator bank reads and port B writes. The resampler lanes take
+neighbouring columns, so the sums arrive as whole pairs in column order, and consecutive
+pairs lie in alternate banks. Each pair is read on port A in cycle t, added in cycle t+2
+and written back on port B in that cycle.
+
+.. list-table:: Accumulator port priorities
+   :header-rows: 1
+
+   * - port
+     - first priority
+     - otherwise
+   * - A (read)
+     - accumulate read
+     - readout read (cut-through or stored slot)
+   * - B (write)
+     - write-back of a sum
+     - slot clear (writes 0)
+
+With two lanes one pair is made every cycle, so each bank sees an accumulate read every
+other cycle and a write-back every other cycle. Port A of each bank is free in every second
+cycle, and the readout alternates banks in step with the lanes, so it reads one pair per
+cycle while a row is resampled. When the readout falls out of step (after a stall of
+``res_ready``) it loses one cycle and then runs in step again.
+
+With three lanes the lanes produce three columns a cycle. A pair assembler holds the third
+column of an even group until the next group brings its partner, so the accumulator sees
+only whole pairs and never more than one pair per bank in a cycle. The pattern repeats
+every two cycles, with one pair in the first cycle and two (one per bank) in the second.
+Each bank then sees three accumulate reads and three write-backs in four cycles while a
+row is resampled. Port A of each bank is free for the readout in one cycle in four, so the
+readout moves at half rate while a row is resampled and at full rate between rows.
+
+The readout of a pair never starts before the cycle after its write-back, so a bank is
+never read and written at the same address in one cycle.
+
+Slot clear on open
+------------------
+
+When line n starts with ``pix_keep`` high, slot (n+1) mod 8 opens and its 64 words in each
+bank are written with 0 through port B. Call t0 the cycle in which the partition takes
+the ``pix_sol`` beat from its port register. The clear begins in cycle t0+1 and runs in
+word order whenever port B is free.
+
+The clear ends by t0+128. Between the start of line n and the end of row 0 of line n, the
+only sums that can reach the accumulator are those of row 3 of line n-1, because rows are
+resampled in order and row 0 of line n is not complete before beat 127 of line n. One row
+holds 64 pairs per bank, so port B of a bank performs at most 64 write-backs after t0. The
+64 clear writes and at most 64 write-backs fit in 128 cycles at one write per cycle.
+
+The first contribution that can reach slot n+1 comes from row 0 of line n with step_0 = 1.
+Its beat 127 is taken by the partition no earlier than cycle t0+127. The row-done queue,
+the macro read, the couple buffer and the tap window stand between that beat and the
+row's first accumulate read, so the first read of slot n+1 comes no earlier than t0+131,
+after the clear has ended. The argument counts writes and not lanes, so it holds for two
+and three lanes alike. The RTL asserts that a clear has ended before the next slot opens.
+
+No read-after-write hazard
+--------------------------
+
+The accumulator has no read-after-write hazard, and it needs no forwarding. Within a row
+every pair is visited once, and every pair of a row goes into one slot, because the line
+step is the same for every column. Two visits to one word therefore belong to two rows.
+Rows are resampled strictly one after another, so two visits to one word are at least one
+row's resampling time apart (128 cycles with two lanes, 85 with three). The read to
+write-back distance is two cycles. The slot clear precedes the first accumulate read of
+its slot by the bound above, and the readout follows the write-back. The RTL carries an
+assertion that no accumulate read address equals the address of a write-back in flight.
+
+Row-buffer ring
+---------------
+
+Port A of each row-buffer bank writes and port B reads. The row writer writes a halo pair
+in the cycle in which the partition takes the odd beat of the pair, lane a's pair one cycle
+later and lane b's pair two cycles later. All three lie in one bank (the pairs of lanes a
+and b from the same beats lie 64 pairs apart), and the next two beats use the other bank,
+so no two writes meet on one port. The RTL asserts it.
+
+The ring has three row slots per bank, and the ring index advances with every row. The
+reader starts on row k in the cycle after the partition takes its last beat, at the west
+end. At that moment the last pairs of lanes a and b are still queued, but they lie at the
+east end of each lane (words 35 and 67 of the ring slot), which the reader reaches no
+sooner than 28 cycles later. The writer comes back to the ring slot for row k+3, which
+begins at least 256 beats after row k is complete, and row k has been read within 128
+cycles. The reader therefore never passes the writer, and the writer never overwrites a
+row that is still being read. The RTL asserts that the reader never reads a word that is
+being written or is queued. When a line is cut, the new line's row 0 reuses the ring slot
+of the abandoned row, which is never read.
+
+The tap fetch reads port B of both banks at one address, a couple of two pairs (four
+columns), in every cycle in which its eight-couple buffer has room. A pass starts at the
+couple that holds the first tap of column 0 and ends at the couple that holds the last tap
+of column 255, from the first and last shifts of the row that the phase generator reports.
+The lanes consume two or three columns a cycle, so the reader stays ahead, and an integer
+offset step costs no cycle with either setting. The reader can start on the next complete
+row while the lanes still finish the current one.
+
+Phase table port
+----------------
+
+The phase table has one port. Consumption reads first, and the phase generator writes in
+every other cycle. Consumption reads into a four-word buffer, one word per four columns, so
+on average it uses every second cycle with two lanes and three cycles in four with three
+lanes. The generator rewrites row r for line n+1 only after row r of line n has been
+resampled completely, so it never writes a row that is being read. It then has one line
+period less one row, about 448 cycles, before row r of line n+1 is needed. Its 64 writes
+fit even at one free cycle in four. After a reset the generator builds all four rows from
+the reset values.
+
+Line control and slots
+======================
+
+Line numbers n count the start-of-line flags that the top accepts, modulo 8 in hardware.
+An accepted beat with ``in_sol`` high starts line n at row 0, beat 0. The lane distributor
+and every partition apply the following rules identically, and the top makes every keep
+decision, so the four partitions always hold the same slots.
+
+Cut line
+   If line n-1 was in progress (started, fewer than 512 beats accepted) when line n
+   starts, line n-1 is a cut line. Beats after beat 511 of a line, and beats before the
+   first ``in_sol`` after a reset, are dropped. Each partition detects the cut by the same
+   rule, from the same stream.
+
+Priming line
+   The first line after a core reset and the line right after a cut line are priming
+   lines. The phase entries of a priming line were not built by the generation rule
+   (after a reset they hold the reset drift, after a cut they can be partly stale), so no
+   output that it feeds is kept.
+
+Keep decision
+   When line n starts, the top keeps output line n+1 if line n is not priming and the busy
+   bit of slot (n+1) mod 8 is clear. It then sets that busy bit and sends ``pix_keep`` high
+   with ``pix_sol``. If line n is not priming and the bit is set, output n+1 is lost whole
+   and ``sts_overflow`` is set. A priming line never keeps and never sets
+   ``sts_overflow``.
+
+Busy bits
+   The busy bit of output L clears when beat 511 of output L leaves the ``out_`` port. The
+   merger learns L mod 8 from ``res_slot``. When line n-1 is found cut at the start of line
+   n, the busy bits of outputs n-4 to n (those that line n-1 could feed) clear. An output
+   that has started to leave is never among them, because a started output is complete
+   and completion needs row 3 of its last line, which a cut line never reaches.
+
+Each partition keeps one slot per output line modulo 8, with these states.
+
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - state
+     - entered when
+     - behaviour
+   * - free
+     - after reset, when the merger takes the slot's 128th pair, or when a cut line drops
+       the slot's output
+     - Contributions are discarded.
+   * - open
+     - line n starts with ``pix_keep`` high (slot n+1), with the clear above
+     - Contributions are added.
+   * - complete
+     - row 3 of line L+3 has been resampled completely
+     - Contributions are discarded. Pairs are read out in pair order to ``res_``, and
+       complete slots in the order in which they completed.
+
+Pairs of the completing slot may be read out as soon as row 3 of line L+3 has written them
+(cut-through). The exact rule for which output lines leave after a reset, a cut line or an
+overflow is given in the Interface Specification, section Output lines. It follows from the
+states above: after a core reset the first output that can leave is P+2 (P the first
+line), a cut line m loses outputs m-3 to m+2, and an overflow loses exactly one output.
+
+Drift and register generations
+==============================
+
+The partition holds drift and registers in three generations.
+
+live
+   Changes when a drift sample or a register write is committed. A drift sample arrives as
+   four beats, rows 0 to 3. The partition stages rows 0 to 2 and updates the live drift of
+   all four rows together after row 3, so a line start never sees half a sample.
+
+shadow
+   Copied from live in the cycle in which the partition takes the ``pix_sol`` beat. A
+   commit in that same cycle reaches the shadow at the next line start.
+
+build copy
+   Copied from the shadow when the phase generator starts building row 0 of the next line.
+   All four rows of line n+1 are built from the copy taken at the start of line n.
+
+Line m is therefore resampled with the drift and registers that were live at the start of
+line m-1, and a sample takes effect at the second line start after it is committed. The
+same holds for ROW_ENABLE. A packet is committed within 40 cycles of its last word at the
+``met_`` port, which gives the window of the Interface Specification, section Configuration
+and drift against the line.
+
+Output path and latency
+=======================
+
+Every partition writes its row-3 sums into their slot and never waits on ``res_ready``. The
+merger takes partition 0's row-3 sums by cut-through while it can, so the first beat of a
+line leaves early, and otherwise reads the stored slot. Partitions 1 to 3 follow in turn,
+in column order, and a line needs 512 output cycles. If the framer holds ``out_ready`` low,
+the slots hold the sums, and the ingress never waits.
+
+The latency goal is 20 cycles from the edge that samples the last row-3 beat of input line
+L+3 to the edge at which the framer takes the first beat of output L, with the framer
+ready. The estimate is 16 cycles. The RTL column counts the registers on the path of
+the first beat (columns 0 and 1 of partition 0) after the sampling edge, and the edge at
+which the framer takes the beat. The estimate counted the input register instead of that
+last edge, so both totals cover the same span. Every station added on this path must be
+paid for from the margin.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - station
+     - estimate
+     - RTL
+   * - input register and ingress station (``pix_``)
+     - 2
+     - 1
+   * - partition port register and row-done queue
+     - 3
+     - 2
+   * - row-buffer macro read and couple buffer
+     - 2
+     - 2
+   * - tap window (second or third couple of the first window)
+     - 1
+     - 1 or 2
+   * - resampler
+     - 3
+     - 3
+   * - accumulator read, add and write-back
+     - 1
+     - 1
+   * - cut-through read-back through port A
+     - 1
+     - 1
+   * - partition result register
+     - 1
+     - 1
+   * - merger station and output station
+     - 2
+     - 2
+   * - edge at which the framer takes the beat
+     -
+     - 1
+   * - total
+     - 16
+     - 15 or 16
+   * - measured, workload run (``output_latency_cycles``)
+     -
+     - to be measured
+   * - margin against 20
+     - 4
+     - 4 by the count above
+
+The tap window waits for a second couple when the first window of the row fits in two
+couples and for a third when it needs three, which depends on the row's shift at column 0.
+The last lane b pair of the row is written two cycles after the last beat, but the pass
+starts at the west end, so that pair is not on the path of the first beat.
+
+The bench measures the largest latency of the sustained workload as
+``output_latency_cycles`` and the longest line period at the output as ``line_cycles``.
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+A partition holds five macros and about 16,000 standard cells. The macro areas come from
+the kit's LEF sizes.
+
+.. list-table:: Partition area
+   :header-rows: 1
+
+   * - item
+     - size
+     - area
+   * - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77 um
+     - 301,300 um\ :sup:`2`
+   * - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97 um
+     - 192,533 um\ :sup:`2`
+   * - 1 x RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78 um
+     - 93,181 um\ :sup:`2`
+   * - 16,000 standard cells at 25 um\ :sup:`2`
+     -
+     - 400,000 um\ :sup:`2`
+   * - total
+     -
+     - 987,014 um\ :sup:`2`
+
+The average cell area of 25 um\ :sup:`2` is an assumption. It takes about a quarter of the
+cells as scan flip-flops with asynchronous reset (sg13g2_sdfrbpq_1, 63.5 um\ :sup:`2`) and
+the rest at about 12 um\ :sup:`2`, between a NAND2 (7.3 um\ :sup:`2`) and a mux or XOR
+(14.5 to 18.1 um\ :sup:`2`). At 53% utilization the partition needs 987,014 / 0.53 =
+1,862,000 um\ :sup:`2`.
+
+The partition's shape follows from the die. With four partitions side by side, three
+channels of 50 um, 20 um margins at the west, east and north edges and a 250 um strip at
+the south, a die of 2.5:1 needs (4W + 190) = 2.5 (H + 270) with W x H = 1,862,000. This
+gives W = 1,141 um and H = 1,632 um. The outline is **1,150.08 x 1,630.44 um**, W rounded
+up to the site width (0.48 um) and H to the track pitch (0.42 um). Its core is inset by
+10.08 um at the sides and by three rows (11.34 um) at the south, and ends at y =
+1,617.84 um. At the estimate the cells and macros fill 52.6% of the outline and 54.4% of
+the core. The outline is fixed at RTL freeze, when the synthesized cell count replaces the
+estimate.
+
+Macro placement
+---------------
+
+Every signal pin of these macros lies on one long edge (the south edge in R0), and no two
+macros fit side by side in 1,150 um. The five stand in one column, centred, in the north
+part of the partition, in R0 and MX only. They form two facing pairs with their owning
+logic in the channel between them, and the phase table faces south onto the resampler
+lanes and the phase generator. Each macro's lower edge is snapped to the row grid
+(3.78 um).
+
+.. list-table:: Macro stack, north to south
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - item
+     - orient
+     - height (um)
+     - lower edge y (um)
+     - pin edge faces
+   * - top margin
+     -
+     - 10
+     -
+     -
+   * - row-buffer bank 0
+     - R0
+     - 136.97
+     - 1,470.42
+     - south, row-buffer channel
+   * - row-buffer channel (row writer, tap fetch)
+     -
+     - 150
+     -
+     -
+   * - row-buffer bank 1
+     - MX
+     - 136.97
+     - 1,183.14
+     - north, row-buffer channel
+   * - gap between backs (kept free of cells)
+     -
+     - 30
+     -
+     -
+   * - accumulator bank 0
+     - R0
+     - 219.77
+     - 929.88
+     - south, accumulator channel
+   * - accumulator channel (read, add, write-back, slot states)
+     -
+     - 170
+     -
+     -
+   * - accumulator bank 1
+     - MX
+     - 219.77
+     - 536.76
+     - north, accumulator channel
+   * - gap between backs (kept free of cells)
+     -
+     - 30
+     -
+     -
+   * - phase table
+     - R0
+     - 118.78
+     - 385.56
+     - south, phase generator and resampler lanes
+   * - south region (phase generator, resampler lanes, register block, port registers)
+     -
+     - 385.56
+     -
+     -
+
+The lowest pin edge, the phase table's, lies 386 um above the port edge, against a rule of
+at least 200 um, and every pin edge faces a logic channel. Cells are kept 12 um from every
+macro, out of the gaps between backs and out of the strip above the column. Beside the
+column, strips of 173 to 222 um on both sides carry logic and routing between the channels
+and the south region. The floorplan script stops if the phase table's pin edge comes
+within 200 um of the port edge, and the floorplan check holds these rules on the placed
+partition.
+
+Every partition port lies on the south edge at a 4.8 um pitch on Metal2, in groups 24 um
+apart. The ``res_`` and ``pix_`` groups lie west of the middle, towards the output merger,
+``clk`` is at the middle, and the reset, test and scan ports and the ``drift_`` and
+``cfg_`` groups lie east of it, towards the metrology end of the top.
+
+Die and top strip
+-----------------
+
+The die is about 4 x 1,150 + 3 x 50 + 2 x 20 = **4,790 um** wide and 20 + 1,630 + 250 =
+**1,900 um** high, a ratio of 2.52:1 with the long side south. The four partitions stand in
+a row along the north, partition 0 at the west, in column order, with 50 um channels. The
+top logic occupies the 250 um strip along the south edge, between the partitions' port
+edges and the block's pins. The top's 14,000 cells at 25 um\ :sup:`2` fill about 30% of the
+strip, which leaves room for the wide ingress and result buses.
+
+Every signal pin of the block lies on the south edge, in this order from west to east.
+
+.. list-table:: South-edge pin order, west to east
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - group
+     - signal pins
+     - scan pins
+   * - framer
+     - ``out_valid``, ``out_ready``, ``out_sol``, ``out_data[0]`` to ``out_data[31]``,
+       ``sts_overflow``, ``sts_clamped``
+     -
+   * - partition 0
+     - ``in_data[0]`` to ``in_data[23]`` (lanes 0 and 1)
+     - chains 0 to 3
+   * - partition 1
+     - ``in_data[24]`` to ``in_data[47]`` (lanes 2 and 3)
+     - chains 4 to 7
+   * - middle
+     - ``in_valid``, ``in_sol``, ``clk``, ``rst_n``, ``test_mode``
+     - ``scan_en``, chains 16 to 18
+   * - partition 2
+     - ``in_data[48]`` to ``in_data[71]`` (lanes 4 and 5)
+     - chains 8 to 11
+   * - partition 3
+     - ``in_data[72]`` to ``in_data[95]`` (lanes 6 and 7)
+     - chains 12 to 15
+   * - east end
+     - ``met_clk``, ``met_rst_n``, ``met_valid``, ``met_ready``, ``met_data[0]`` to
+       ``met_data[31]``
+     - chain 19
+
+Within a group, bus bits ascend from west to east. A scan chain's ``scan_in`` and
+``scan_out`` pins stand together.
+
+The merger sits at the west end, beside partition 0 and the ``out_`` pins, because the
+first beat of a line comes from partition 0. The drift unit and the configuration decoder
+sit at the east end beside the ``met_`` pins, where the metrology clock tree stays local.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+     - domain
+   * - clk
+     - ``clk``
+     - 8.474 ns (118 MHz)
+     - 50 ns (20 MHz)
+     - everything but the metrology write side
+   * - met_clk
+     - ``met_clk``
+     - 20 ns (50 MHz), asynchronous to clk
+     - 50 ns (20 MHz)
+     - metrology receiver write side
+
+The modes are ``func`` and ``shift``, and each clock is named after its port. The clock
+uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip variation derates
+(early and late, cells and nets). Setup is met at the slow corner (1.08 V, 125 C, maximum
+RC). Hold is met at the slow corner and at the fast corner (1.32 V, -40 C, minimum RC). The
+kit's SRAM views for the fast corner are characterized at -55 C. The typical corner
+(1.20 V, 25 C) serves power and IR drop.
+
+The paths between clk and met_clk are the FIFO's Gray pointers, its storage read and the
+reset synchronizers. They are bounded to one clk period with the clock latency ignored, and
+carry no hold check.
+
+The ``clk`` pin is at the middle of the south edge. The top's tree drives the four
+partition clock pins early by the insertion delay of the partition's timing view, so that
+partition and top registers are clocked together within 100 ps at the slow corner. The
+met_clk tree is local to the east end.
+
+Resets
+======
+
+There are two resets, ``rst_n`` and ``met_rst_n``, both active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own domain. The
+partition synchronizes the top's core reset again. Each side of the metrology FIFO is reset
+asynchronously by either reset pin, so a short pulse on the other domain's reset is never
+missed, and is released by its own synchronizer.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - ``rst_n``
+     - ``met_rst_n``
+   * - lines, slots, outputs
+     - All lost. Line state waits for ``in_sol``, slots are free, busy bits clear.
+     - Untouched.
+   * - live drift and registers
+     - Drift 0 (shift, slope, offsets, steps), ROW_ENABLE = 0xF.
+     - Kept.
+   * - statuses
+     - ``sts_overflow`` and ``sts_clamped`` cleared.
+     - Kept.
+   * - metrology FIFO and parser
+     - Both FIFO sides emptied, the parser discards words until the next header.
+     - Both FIFO sides emptied, the parser discards words until the next header.
+   * - ``met_ready``
+     - Low from the assertion until the write side has seen the read side's release.
+     - Low from the assertion until the write side has seen the read side's release.
+   * - first access after release
+     - An ``in_sol`` beat sampled at edge E starts line P, a priming line.
+     - A header offered at the first ``met_clk`` edge with ``met_ready`` high is accepted.
+
+Edge E is the second rising clk edge at which ``rst_n`` is high, the edge at which the top's
+synchronized reset releases. The ingress pins are registered by flops that take their reset
+from the pin, so the beat sampled at edge E is already in the input register when the line
+logic leaves reset, and it is accepted. A beat sampled before edge E is dropped. The
+Interface Specification, section Resets, gives what is lost and the outcome of each access
+around a reset.
+
+Test
+====
+
+Every flip-flop is a scan flip-flop with an asynchronous reset, except the SRAM contents and
+the metrology FIFO storage, which have no reset. The flow inserts the chains. The RTL ties
+``scan_out`` to 0, and scan insertion connects it.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+   * - 4p to 4p+3
+     - partition p (``scan_in[3:0]`` of ``u_partition_p``)
+     - clk
+   * - 16 to 18
+     - top
+     - clk
+   * - 19
+     - top
+     - met_clk
+
+The 20 chains are balanced within 10% at each level. No chain crosses a clock domain or
+ends on a synchronizer's first stage. Shift runs at 20 MHz on both clocks with ``scan_en``
+and ``test_mode`` high.
+
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate three groups of
+registers. The partition register block is clocked only for a write, a drift beat or a
+line start, the drift unit only while it handles a sample, and each resampler lane only
+while samples pass through it. ``test_mode`` drives their scan enable and holds them
+open. In ``test_mode`` every reset synchronizer is bypassed and the reset ports drive the
+resets directly. ``test_mode`` is 0 and static in functional mode.
+
+Power
+=====
+
+The static IR drop limit of 3% per rail is split between the levels, because their drops
+add. A partition may drop 2.0% (24 mV at 1.2 V) and the top 1.0% (12 mV). Current density
+is held to the kit's DC limits.
+
+Partitions route signals on Metal1 to Metal5. Their grid is on Metal5 and TopMetal1, and
+their supply pins are on TopMetal1. Metal5 straps cross the SRAMs' supply pins (VDD!,
+VDDARRAY! and VSS!, upright on Metal4). The top routes signals up to TopMetal1 in the strip
+and the channels, and adds a TopMetal2 grid over the whole die, joined to every partition's
+TopMetal1 pins.
+
+Dark-level subtraction
+======================
+
+Sensor bring-up adds dark-level subtraction per stage row after sign-off. It is taken as a
+partition ECO, with the outline, the pins and the macro placement unchanged. The frozen
+design already forwards every write in the partition range, so the change needs no top
+logic.
+
+Four 12-bit offsets, DARK_OFFSET_0 to DARK_OFFSET_3, are added at partition offsets 0x01 to
+0x04 (block addresses 0x101 to 0x104). They reset to 0 and follow the generation rule of
+every other register, so line m uses the values live at the start of line m-1. The row
+writer subtracts the offset of the pixel's stage row from every pixel it writes, lanes and
+halo alike, with saturation at 0:
+
+.. code-block:: text
+
+   pix' = max(pix - DARK_OFFSET_r, 0)
+
+Resampling then runs on pix'. Because the halo pixels are treated like the lanes, every
+column of a partition boundary sees the same values in both partitions. With every offset
+at 0 the function equals the frozen design's. Free area is left beside the row writer in
+the row-buffer channel for the four subtractors and registers. The ECO reports the
+instances it adds and changes.
