@@ -62,6 +62,7 @@ module drift_unit (
   // Gate the datapath clock while idle
   clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (active),
     .test_mode (test_mode),
     .gated_clk (gated_clk)

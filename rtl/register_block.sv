@@ -33,6 +33,7 @@ module register_block (
   // Clock the registers only for a write or a line start
   clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cfg_valid | drift_valid | line_start),
     .test_mode (test_mode),
     .gated_clk (gated_clk)

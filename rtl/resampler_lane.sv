@@ -38,6 +38,7 @@ module resampler_lane
   // Run the datapath only while samples pass through
   clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_valid | tap_valid | product_valid),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
