@@ -17,12 +17,15 @@ module accumulator
   input  logic                               line_keep,
   input  logic                               line_cut,
   input  logic [2:0]                         line_number_next,
-  output logic [1:0]                         read_enable,
-  output logic [1:0][8:0]                    read_address,
-  input  logic [1:0][31:0]                   read_data,
-  output logic [1:0]                         write_enable,
-  output logic [1:0][8:0]                    write_address,
-  output logic [1:0][31:0]                   write_data,
+  input  logic                               row_done,
+  output logic [1:0]                         a_read_enable,
+  output logic [1:0][8:0]                    a_address,
+  input  logic [1:0][31:0]                   a_read_data,
+  output logic [1:0]                         b_enable,
+  output logic [1:0]                         b_write_enable,
+  output logic [1:0][8:0]                    b_address,
+  output logic [1:0][31:0]                   b_write_data,
+  input  logic [1:0][31:0]                   b_read_data,
   output logic                               res_valid,
   input  logic                               res_ready,
   output logic                               res_sol,
@@ -46,7 +49,6 @@ module accumulator
     logic [2:0]  line;
     logic        first;
     logic        last;
-    logic        odd_group;
   } group_info_t;
 
   typedef struct packed {
@@ -56,6 +58,20 @@ module accumulator
     logic        last;
     logic [2:0]  slot;
   } result_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        bank;
+    logic        port_b;
+    logic        sol;
+    logic        last;
+    logic [2:0]  slot;
+  } readout_t;
+
+  // Two lanes leave a bank both ports free in the same cycles, so only three lanes read
+  // out through port B and two pairs a cycle
+  localparam bit DUAL_READOUT = LANES == 3;
+  localparam int RESULT_DEPTH = DUAL_READOUT ? 4 : 3;
 
   // Slot states and readout order
   slot_state_t     slot_state [8];
@@ -89,23 +105,36 @@ module accumulator
   logic [1:0][5:0] clear_word;
   logic [2:0]      clear_slot;
   logic [2:0]      open_slot;
+  logic [1:0]      clear_write;
+  logic [1:0]      clear_urgent;
+  logic [7:0]      clear_cycles_left;
+  logic [1:0][7:0] pass_left;
+  logic [1:0]      rows_waiting;
+  logic [1:0][8:0] writes_ahead;
 
   // Readout
   logic [6:0]      readout_pair;
   logic [2:0]      readout_slot;
+  logic [6:0]      readout_next_pair;
   logic            readout_pending;
-  logic            readout_ready;
-  logic            readout_issue;
-  logic            readout_bank;
-  logic            inflight;
-  logic            inflight_bank;
-  logic            inflight_sol;
-  logic            inflight_last;
-  logic [2:0]      inflight_slot;
-  result_t         result [3];
-  logic [1:0]      result_count;
+  logic            readout_first_ready;
+  logic            readout_second_ready;
+  logic [2:0]      readout_space;
+  logic            readout_first;
+  logic            readout_second;
+  logic [1:0]      readout_read;
+  logic [1:0]      readout_port_a;
+  logic [1:0]      readout_port_b;
+  logic [1:0][8:0] readout_address;
+  logic [1:0]      port_a_free;
+  logic [1:0]      port_b_free;
+  readout_t        inflight [2];
+  result_t         arriving [2];
+  result_t         result [RESULT_DEPTH];
+  result_t         result_next [RESULT_DEPTH];
+  logic [2:0]      result_count;
+  logic [2:0]      result_base;
   logic            result_pop;
-  result_t         arriving;
 
   // Map the group's pairs to banks
   assign group_slot = group_line - {1'b0, group_row} + {2'd0, group_step};
@@ -134,15 +163,14 @@ module accumulator
     end
   end
 
-  // Read the sums, the accumulate read first
-  assign readout_bank = readout_pair[0];
+  // Read the sums on port A, the accumulate read first
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      read_enable[bank] = access[bank].valid;
-      read_address[bank] = access[bank].address;
-      if (!access[bank].valid && readout_issue && readout_bank == bank[0]) begin
-        read_enable[bank] = 1'b1;
-        read_address[bank] = {readout_slot, readout_pair[6:1]};
+      a_read_enable[bank] = access[bank].valid;
+      a_address[bank] = access[bank].address;
+      if (readout_port_a[bank]) begin
+        a_read_enable[bank] = 1'b1;
+        a_address[bank] = readout_address[bank];
       end
     end
   end
@@ -164,7 +192,6 @@ module accumulator
       read_info.line <= group_line;
       read_info.first <= group_first;
       read_info.last <= group_last;
-      read_info.odd_group <= group_index[0];
       add_info <= read_info;
     end
   end
@@ -176,7 +203,7 @@ module accumulator
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (read_stage[bank].valid) begin
-          partial_sum[bank] <= read_data[bank];
+          partial_sum[bank] <= a_read_data[bank];
         end
       end
     end
@@ -186,14 +213,26 @@ module accumulator
   generate
     if (LANES == 3) begin : g_three_assembly
       logic [11:0] held_even;
+      logic        read_odd;
+      logic        add_odd;
 
-      assign pair_first = add_info.odd_group ? {4'd0, lane_value[0], 4'd0, held_even}
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_odd <= 1'b0;
+          add_odd <= 1'b0;
+        end else begin
+          read_odd <= group_index[0];
+          add_odd <= read_odd;
+        end
+      end
+
+      assign pair_first = add_odd ? {4'd0, lane_value[0], 4'd0, held_even}
                                              : {4'd0, lane_value[1], 4'd0, lane_value[0]};
       assign pair_second = {4'd0, lane_value[2], 4'd0, lane_value[1]};
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           held_even <= '0;
-        end else if (add_info.valid && !add_info.odd_group) begin
+        end else if (add_info.valid && !add_odd) begin
           held_even <= lane_value[2];
         end
       end
@@ -203,7 +242,7 @@ module accumulator
     end
   endgenerate
 
-  // Add and write back into open slots; clear in the free cycles
+  // Add the pair to the read sums
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       sum[bank][15:0] = partial_sum[bank][15:0]
@@ -211,10 +250,24 @@ module accumulator
       sum[bank][31:16] = partial_sum[bank][31:16]
                        + (add_stage[bank].second ? pair_second[31:16] : pair_first[31:16]);
       sum_write[bank] = add_stage[bank].valid && slot_state[add_info.slot] == SLOT_OPEN;
-      write_enable[bank] = sum_write[bank] || clear_active[bank];
-      write_address[bank] = sum_write[bank] ? add_stage[bank].address
-                                            : {clear_slot, clear_word[bank]};
-      write_data[bank] = sum_write[bank] ? sum[bank] : 32'd0;
+    end
+  end
+
+  // Give port B to the write-back, else to a readout read that found port A taken,
+  // else to the clear
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      clear_write[bank] = clear_active[bank] && !sum_write[bank] && !readout_port_b[bank];
+      b_enable[bank] = sum_write[bank] || clear_active[bank] || readout_port_b[bank];
+      b_write_enable[bank] = sum_write[bank] || clear_write[bank];
+      b_address[bank] = {clear_slot, clear_word[bank]};
+      b_write_data[bank] = 32'd0;
+      if (sum_write[bank]) begin
+        b_address[bank] = add_stage[bank].address;
+        b_write_data[bank] = sum[bank];
+      end else if (readout_port_b[bank]) begin
+        b_address[bank] = readout_address[bank];
+      end
     end
   end
 
@@ -232,7 +285,7 @@ module accumulator
       clear_slot <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (clear_active[bank] && !sum_write[bank]) begin
+        if (clear_write[bank]) begin
           clear_word[bank] <= clear_word[bank] + 6'd1;
           if (clear_word[bank] == 6'd63) begin
             clear_active[bank] <= 1'b0;
@@ -244,6 +297,39 @@ module accumulator
         clear_word <= '0;
         clear_slot <= open_slot;
       end
+    end
+  end
+
+  // Keep port B for the clear once its words and the write-backs still possible fill the
+  // cycles left before its deadline, 128 cycles after the line start. A bank can still
+  // see the rest of the running pass and 64 write-backs for each complete row not started.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_cycles_left <= '0;
+      pass_left <= '0;
+      rows_waiting <= '0;
+    end else begin
+      if (line_start && line_keep) begin
+        clear_cycles_left <= 8'd128;
+      end else if (clear_cycles_left != 8'd0) begin
+        clear_cycles_left <= clear_cycles_left - 8'd1;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        pass_left[bank] <= pass_left[bank]
+                         + ((group_valid && group_first) ? 8'd64 : 8'd0)
+                         - ((add_stage[bank].valid && pass_left[bank] != 8'd0) ? 8'd1 : 8'd0);
+      end
+      rows_waiting <= rows_waiting + {1'b0, row_done} - {1'b0, group_valid && group_first};
+    end
+  end
+
+  // Compare the words and write-backs ahead with the cycles left
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      writes_ahead[bank] = {1'b0, pass_left[bank]} + {1'b0, rows_waiting, 6'd0};
+      clear_urgent[bank] = clear_active[bank]
+                        && 10'(7'd64 - {1'b0, clear_word[bank]}) + {1'b0, writes_ahead[bank]}
+                           >= {2'd0, clear_cycles_left};
     end
   end
 
@@ -293,30 +379,70 @@ module accumulator
   // Read out complete slots in order, and the completing slot behind its writes
   assign readout_pending = order_issue != order_tail;
   assign readout_slot = order_slot[order_issue[2:0]];
-  assign readout_ready = slot_state[readout_slot] == SLOT_COMPLETE
-                      || (completing_valid && completing_slot == readout_slot
-                          && {1'b0, readout_pair} < progress);
-  assign readout_issue = readout_pending && readout_ready && !access[readout_bank].valid
-                      && ({1'b0, result_count} + {1'b0, inflight}) < 3'd3;
+  assign readout_next_pair = readout_pair + 7'd1;
+  assign readout_first_ready = slot_state[readout_slot] == SLOT_COMPLETE
+                            || (completing_valid && completing_slot == readout_slot
+                                && {1'b0, readout_pair} < progress);
+  assign readout_second_ready = readout_pair != 7'd127
+                             && (slot_state[readout_slot] == SLOT_COMPLETE
+                                 || (completing_valid && completing_slot == readout_slot
+                                     && {1'b0, readout_next_pair} < progress));
+  assign readout_space = result_count + {2'd0, inflight[0].valid} + {2'd0, inflight[1].valid};
+
+  // Take port A when the accumulate leaves it, else port B unless the clear needs it
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      port_a_free[bank] = !access[bank].valid;
+      port_b_free[bank] = DUAL_READOUT && !sum_write[bank] && !clear_urgent[bank];
+      readout_address[bank] = {readout_slot, (readout_pair[0] == bank[0]) ? readout_pair[6:1]
+                                                                          : readout_next_pair[6:1]};
+    end
+  end
+
+  // Read two pairs in one cycle when both banks have a free port. During a three-lane
+  // pass both banks are busy every other cycle, so single reads would give half rate.
+  assign readout_first = readout_pending && readout_first_ready
+                      && (port_a_free[readout_pair[0]] || port_b_free[readout_pair[0]])
+                      && readout_space < 3'(RESULT_DEPTH);
+  assign readout_second = DUAL_READOUT && readout_first && readout_second_ready
+                       && (port_a_free[readout_next_pair[0]] || port_b_free[readout_next_pair[0]])
+                       && readout_space < 3'(RESULT_DEPTH - 1);
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      readout_read[bank] = (readout_pair[0] == bank[0]) ? readout_first : readout_second;
+      readout_port_a[bank] = readout_read[bank] && port_a_free[bank];
+      readout_port_b[bank] = readout_read[bank] && !port_a_free[bank];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_pair <= '0;
       order_issue <= '0;
       order_head <= '0;
-      inflight <= 1'b0;
-      inflight_bank <= 1'b0;
-      inflight_sol <= 1'b0;
-      inflight_last <= 1'b0;
-      inflight_slot <= '0;
+      inflight[0] <= '0;
+      inflight[1] <= '0;
     end else begin
-      inflight <= readout_issue;
-      if (readout_issue) begin
-        inflight_bank <= readout_bank;
-        inflight_sol <= readout_pair == 7'd0;
-        inflight_last <= readout_pair == 7'd127;
-        inflight_slot <= readout_slot;
-        readout_pair <= readout_pair + 7'd1;
+      inflight[0].valid <= readout_first;
+      inflight[0].bank <= readout_pair[0];
+      inflight[0].port_b <= readout_port_b[readout_pair[0]];
+      inflight[0].sol <= readout_pair == 7'd0;
+      inflight[0].last <= readout_pair == 7'd127;
+      inflight[0].slot <= readout_slot;
+      inflight[1].valid <= readout_second;
+      inflight[1].bank <= readout_next_pair[0];
+      inflight[1].port_b <= readout_port_b[readout_next_pair[0]];
+      inflight[1].sol <= 1'b0;
+      inflight[1].last <= readout_next_pair == 7'd127;
+      inflight[1].slot <= readout_slot;
+      if (readout_second) begin
+        readout_pair <= readout_pair + 7'd2;
+        if (readout_next_pair == 7'd127) begin
+          order_issue <= order_issue + 4'd1;
+        end
+      end else if (readout_first) begin
+        readout_pair <= readout_next_pair;
         if (readout_pair == 7'd127) begin
           order_issue <= order_issue + 4'd1;
         end
@@ -327,32 +453,45 @@ module accumulator
     end
   end
 
-  // Hold results in a three-entry queue whose head drives the port
-  assign arriving.valid = inflight;
-  assign arriving.data = read_data[inflight_bank];
-  assign arriving.sol = inflight_sol;
-  assign arriving.last = inflight_last;
-  assign arriving.slot = inflight_slot;
+  // Queue the results in pair order
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      arriving[entry].valid = inflight[entry].valid;
+      arriving[entry].data = inflight[entry].port_b ? b_read_data[inflight[entry].bank]
+                                                    : a_read_data[inflight[entry].bank];
+      arriving[entry].sol = inflight[entry].sol;
+      arriving[entry].last = inflight[entry].last;
+      arriving[entry].slot = inflight[entry].slot;
+    end
+  end
+
   assign result_pop = result[0].valid && res_ready;
+  assign result_base = result_count - {2'd0, result_pop};
+
+  always_comb begin
+    for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+      result_next[entry] = result[entry];
+      if (result_pop) begin
+        result_next[entry] = (entry < RESULT_DEPTH - 1) ? result[entry + 1] : '0;
+      end
+    end
+    if (arriving[0].valid) begin
+      result_next[2'(result_base)] = arriving[0];
+    end
+    if (arriving[1].valid) begin
+      result_next[2'(result_base + 3'd1)] = arriving[1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result[0] <= '0;
-      result[1] <= '0;
-      result[2] <= '0;
+      for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+        result[entry] <= '0;
+      end
       result_count <= '0;
     end else begin
-      if (result_pop) begin
-        result[0] <= result[1];
-        result[1] <= result[2];
-        result[2] <= '0;
-        if (inflight) begin
-          result[result_count - 2'd1] <= arriving;
-        end
-      end else if (inflight) begin
-        result[result_count] <= arriving;
-      end
-      result_count <= result_count + {1'b0, inflight} - {1'b0, result_pop};
+      result <= result_next;
+      result_count <= result_base + {2'd0, arriving[0].valid} + {2'd0, arriving[1].valid};
     end
   end
 
@@ -362,8 +501,9 @@ module accumulator
   assign res_data = result[0].data;
 
   // Check hazards, the clear and slot use
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       for (int bank = 0; bank < 2; bank++) begin
         assert (!(access[bank].valid && read_stage[bank].valid
                   && read_stage[bank].address == access[bank].address));
@@ -371,8 +511,11 @@ module accumulator
                   && add_stage[bank].address == access[bank].address));
         assert (!(access[bank].valid && clear_active[bank] && clear_slot == group_slot
                   && access[bank].pair[6:1] >= clear_word[bank]));
-        assert (!(read_enable[bank] && write_enable[bank] && read_address[bank] == write_address[bank]));
+        assert (!(a_read_enable[bank] && b_write_enable[bank] && a_address[bank] == b_address[bank]));
+        assert (!(clear_active[bank] && clear_cycles_left == 8'd0));
       end
+      assert (!(row_done && rows_waiting == 2'd3));
+      assert (!(result_count > 3'(RESULT_DEPTH)));
       assert (!(line_start && line_keep && slot_state[open_slot] != SLOT_FREE));
       assert (!(line_start && line_keep && clear_active != 2'b00));
       assert (!(order_tail - order_head > 4'd8));

@@ -159,8 +159,9 @@ module row_writer
   assign row_done_token.line = line_start ? line_number_next : line_number;
 
   // Check that no two writes meet on one bank
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(halo_write && pending_a.valid && pending_a.bank == pair_step[0]));
       assert (!(halo_write && pending_b_late.valid && pending_b_late.bank == pair_step[0]));
       assert (!(pending_a.valid && pending_b_late.valid && pending_a.bank == pending_b_late.bank));

@@ -58,7 +58,7 @@ module tap_fetch
   logic [8:0]      end_position;
   logic [6:0]      end_couple;
   logic [6:0]      issue_couple;
-  row_token_t      issue_token;
+  logic [1:0]      issue_ring;
   logic            couple_issue;
   logic            reader_abort;
   logic [6:0]      issue_word;
@@ -87,7 +87,8 @@ module tap_fetch
 
   // Select stage
   logic            select_active;
-  row_token_t      select_token;
+  logic [1:0]      select_row;
+  logic [2:0]      select_line;
   logic [6:0]      select_group;
   logic [8:0]      select_column;
   logic [6:0]      select_base;
@@ -146,21 +147,21 @@ module tap_fetch
   assign reader_start = !reader_active && !phase_active && !reader_ahead && queue_count != 2'd0;
   assign start_token = queue_entry[0];
   assign start_position = {{2{first_shift[start_token.row][4]}}, first_shift[start_token.row]} + 7'sd15;
-  assign start_couple = start_position[6] ? 7'd0 : {2'd0, start_position[6:2]};
+  assign start_couple = start_position[6] ? 7'd0 : 7'(start_position >>> 2);
 
   // End the pass at the couple holding the last tap of column 255
   assign end_position = 9'd273 + {{4{last_shift[start_token.row][4]}}, last_shift[start_token.row]};
-  assign end_couple = end_position[8:2];
+  assign end_couple = 7'(end_position >> 2);
 
   assign issue_couple = reader_start ? start_couple : reader_couple;
-  assign issue_token = reader_start ? start_token : reader_token;
+  assign issue_ring = reader_start ? start_token.ring : reader_token.ring;
   assign reader_abort = select_fire && select_last && !reader_ahead && reader_active;
   assign couple_issue = (reader_start || reader_active) && !reader_abort
                       && (couple_write - couple_read) < 4'd8;
 
   // Read both banks of a couple; couples past the row end are zero
   assign read_enable = couple_issue && issue_couple <= 7'(LAST_COUPLE);
-  assign read_address = {issue_token.ring, 6'd0} + {3'd0, issue_token.ring, 3'd0} + {1'b0, issue_couple};
+  assign read_address = {issue_ring, 6'd0} + {3'd0, issue_ring, 3'd0} + {1'b0, issue_couple};
 
   assign issue_word = reader_start ? 7'd0 : phase_word;
   assign issue_row = reader_start ? start_token.row : reader_token.row;
@@ -309,7 +310,8 @@ module tap_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_active <= 1'b0;
-      select_token <= '0;
+      select_row <= '0;
+      select_line <= '0;
       select_group <= '0;
       select_column <= '0;
       select_base <= '0;
@@ -334,7 +336,8 @@ module tap_fetch
       end
       if (select_take) begin
         select_active <= 1'b1;
-        select_token <= reader_token;
+        select_row <= reader_token.row;
+        select_line <= reader_token.line;
         select_group <= '0;
         select_column <= '0;
         select_base <= reader_first_couple;
@@ -358,8 +361,8 @@ module tap_fetch
       group_valid <= select_fire;
       if (select_fire) begin
         group_index <= select_group;
-        group_row <= select_token.row;
-        group_line <= select_token.line;
+        group_row <= select_row;
+        group_line <= select_line;
         group_step <= lane_entry[0].step;
         group_first <= select_group == 7'd0;
         group_last <= select_last;
@@ -368,11 +371,12 @@ module tap_fetch
   end
 
   assign build_request = select_fire && select_last;
-  assign build_row = select_token.row;
+  assign build_row = select_row;
 
   // Check the queue and that the reader never passes the writer
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(row_done && !queue_pop && queue_count == 2'd2));
       for (int bank = 0; bank < 2; bank++) begin
         assert (!(read_enable && writer_enable[bank] && writer_address[bank] == read_address));

@@ -102,12 +102,14 @@ module tdi_partition
   logic              group_step;
   logic              group_first;
   logic              group_last;
-  logic [1:0]        acc_read_enable;
-  logic [1:0][8:0]   acc_read_address;
-  logic [1:0][31:0]  acc_read_data;
-  logic [1:0]        acc_write_enable;
-  logic [1:0][8:0]   acc_write_address;
-  logic [1:0][31:0]  acc_write_data;
+  logic [1:0]        acc_a_read_enable;
+  logic [1:0][8:0]   acc_a_address;
+  logic [1:0][31:0]  acc_a_read_data;
+  logic [1:0]        acc_b_enable;
+  logic [1:0]        acc_b_write_enable;
+  logic [1:0][8:0]   acc_b_address;
+  logic [1:0][31:0]  acc_b_write_data;
+  logic [1:0][31:0]  acc_b_read_data;
 
   assign scan_out = 4'd0;
 
@@ -289,6 +291,14 @@ module tdi_partition
     );
   end
 
+  // Check that the lanes run in step
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+    end else begin
+      assert (lane_out_valid == '0 || lane_out_valid == '1);
+    end
+  end
+
   accumulator u_accumulator (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -304,12 +314,15 @@ module tdi_partition
     .line_keep        (line_keep),
     .line_cut         (line_cut),
     .line_number_next (line_number_next),
-    .read_enable      (acc_read_enable),
-    .read_address     (acc_read_address),
-    .read_data        (acc_read_data),
-    .write_enable     (acc_write_enable),
-    .write_address    (acc_write_address),
-    .write_data       (acc_write_data),
+    .row_done         (row_done),
+    .a_read_enable    (acc_a_read_enable),
+    .a_address        (acc_a_address),
+    .a_read_data      (acc_a_read_data),
+    .b_enable         (acc_b_enable),
+    .b_write_enable   (acc_b_write_enable),
+    .b_address        (acc_b_address),
+    .b_write_data     (acc_b_write_data),
+    .b_read_data      (acc_b_read_data),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_sol          (res_sol),
@@ -320,13 +333,15 @@ module tdi_partition
   // Accumulator banks
   for (genvar bank = 0; bank < 2; bank++) begin : g_acc_bank
     sram_acc_bank u_acc_bank (
-      .clk           (clk),
-      .read_enable   (acc_read_enable[bank]),
-      .read_address  (acc_read_address[bank]),
-      .read_data     (acc_read_data[bank]),
-      .write_enable  (acc_write_enable[bank]),
-      .write_address (acc_write_address[bank]),
-      .write_data    (acc_write_data[bank])
+      .clk            (clk),
+      .a_read_enable  (acc_a_read_enable[bank]),
+      .a_address      (acc_a_address[bank]),
+      .a_read_data    (acc_a_read_data[bank]),
+      .b_enable       (acc_b_enable[bank]),
+      .b_write_enable (acc_b_write_enable[bank]),
+      .b_address      (acc_b_address[bank]),
+      .b_write_data   (acc_b_write_data[bank]),
+      .b_read_data    (acc_b_read_data[bank])
     );
   end
 

@@ -2,10 +2,10 @@
 
 package tdi_pkg;
 
-`ifdef TDI_LANES3
-  localparam int RESAMPLER_LANES = 3;
-`else
+`ifdef TDI_LANES2
   localparam int RESAMPLER_LANES = 2;
+`else
+  localparam int RESAMPLER_LANES = 3;
 `endif
 
   localparam int PIXEL_WIDTH = 12;
