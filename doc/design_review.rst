@@ -8,12 +8,15 @@ boundaries and corners, the clock and power plans, and the design's own hazards.
 R1 to R14 come from that review and were fixed in the plan. A second review of the line
 control, the drift generations and the metrology resets gave R15 to R20. Each of these held
 for the plan, and each is fixed by the rules of the marapi-tdi Specification and the
-Interface Specification. Every case was found by reading, and nothing was run. No
+Interface Specification. These cases were found by reading, before anything was run.
+Two more came from the RTL. R21 was found by reading the first three-lane accumulator
+before any bench run with three lanes, and R22 by the first testbench runs. No
 requirement was eased.
 
 The last column names the testbench run (workload, nodrift, extremes, backpressure400,
 backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
-run of the other lane setting (lanes3), or the flow run that covers the case.
+run of the two-lane setting (lanes2, from ``make lanes2``), or the flow run that covers the
+case. Unless marked, the testbench runs use the product setting of three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +32,10 @@ run of the other lane setting (lanes3), or the flow run that covers the case.
        Each row takes 135 cycles while a row arrives every 128, so row 3 starts 21 cycles
        late and the first beat leaves after about 35 cycles, against 20.
      - serious
-     - Every row is resampled in at most 128 cycles at full drift. With two lanes the tap
-       fetch reads one pair ahead, so a step costs no cycle. Three lanes absorb the steps
-       with their spare rate.
-     - workload (rows back to back at full drift, output_latency_cycles), lanes3
+     - Every row is resampled in at most 128 cycles at full drift. The tap fetch reads four
+       columns a cycle ahead of the lanes, so a step costs no cycle with either lane
+       count. Three lanes also leave 42 spare cycles a row.
+     - workload (rows back to back at full drift, output_latency_cycles), lanes2
    * - R2
      - With one accumulator macro per half partition, partition 0's row-3 sums come from
        one lane at one beat every two cycles. A line needs 575 of its 576 output cycles
@@ -84,16 +87,16 @@ run of the other lane setting (lanes3), or the flow run that covers the case.
      - Pair-parity banking serves two and three lanes. With three lanes a pair assembler
        hands the accumulator whole pairs only, so no forwarding is needed. The
        specification gives both port schedules. The sizing rule stands, because the
-       customer accepts one to three lanes and the third lane absorbs offset steps. One
-       lane cannot keep a 576-cycle line and is not used.
-     - workload at the chosen setting, lanes3
+       customer accepts one to three lanes. Applied at the first synthesis, it chose three
+       lanes. One lane cannot keep a 576-cycle line and is not used.
+     - workload at three lanes, lanes2
    * - R8
      - A lost beat brings ``in_sol`` at beat 511, and the resampler waits for a row that
        never completes.
      - minor
      - ``in_sol`` always restarts the line. A cut line is discarded with every output it
-       could feed (R18), and beats past 511 are dropped. The first accepted beat is the
-       one sampled at the reset's release edge.
+       could feed (R18), ``sts_line_cut`` is set, and beats past 511 are dropped. The
+       first accepted beat is the one sampled at the reset's release edge.
      - lost_beat, core_reset
    * - R9
      - A slope of 32/1024 reaches column -17, beyond the halo.
@@ -113,6 +116,7 @@ run of the other lane setting (lanes3), or the flow run that covers the case.
        as well, so the latency estimate was one cycle short.
      - minor
      - The estimate is 16 cycles with 4 in hand, and the specification lists the stations.
+       The workload run measures 16 cycles with three lanes and 15 with two.
      - workload (output_latency_cycles)
    * - R12
      - The plan called 576 cycles the partition's work while also calling 64 of them
@@ -160,8 +164,8 @@ run of the other lane setting (lanes3), or the flow run that covers the case.
    * - R18
      - An early start-of-line damaged four output lines, but only one was discarded.
      - serious
-     - A cut line n discards every output it could feed (n-3 to n+1), and the next line
-       is a priming line.
+     - A cut line n discards every output it could feed (n-3 to n+1), the next line is a
+       priming line, and ``sts_line_cut`` flags the cut until a CLEAR write.
      - lost_beat
    * - R19
      - The drift copy was replaced at the next line start before row 3 of the next line
@@ -179,3 +183,19 @@ run of the other lane setting (lanes3), or the flow run that covers the case.
        own synchronizer. ``met_ready`` stays low until the read side's release is
        confirmed.
      - core_reset, met_reset
+   * - R21
+     - The first three-lane accumulator read finished sums through port A only, which the
+       accumulate reads hold three cycles in four during a pass. The readout then ran at
+       half rate during every row, and a line needed about 660 output cycles against 576.
+     - serious
+     - The readout reads through whichever port of a bank is free, two pairs a cycle where
+       both banks allow, into a four-entry result queue. The slot clear keeps its
+       128-cycle bound by priority on port B.
+     - workload at three lanes (line_cycles 576), lanes2 for the other setting
+   * - R22
+     - Registers behind a clock gate took no reset in a simulation that starts in reset,
+       because the closed gate passed no clock edge. ROW_ENABLE read 0 after power-on, so
+       every sum was 0.
+     - serious
+     - Every clock gate is held open while its reset is asserted.
+     - every testbench run

@@ -103,6 +103,11 @@ Every input is registered at the pins before use, and every output comes from a 
      - 1
      - clk
      - The drift unit clamped a sample. Sticky.
+   * - ``sts_line_cut``
+     - out
+     - 1
+     - clk
+     - A line was cut by an early start of line. Sticky.
    * - ``test_mode``
      - in
      - 1
@@ -201,18 +206,38 @@ Handshake and crossing
 ----------------------
 
 A word transfers at a rising ``met_clk`` edge at which ``met_valid`` and ``met_ready`` are
-both high. ``met_ready`` comes from a register and is low when the 8-word FIFO cannot take
-another word, while either side of the FIFO is in reset, and after a reset until the write
-side has seen, through a two-flop synchronizer, that the read side has left reset. The
-ready register counts the word in the pin register and the word that may transfer at the
-current edge, so a word offered while ``met_ready`` is high always has room.
+both high. ``met_ready`` comes from a register and is low while either side of the 8-word
+FIFO is in reset, after a reset until the write side has seen, through a two-flop
+synchronizer, that the read side has left reset, and when the FIFO cannot take another
+word. It is set at an edge only if the FIFO level seen by the write side (from the
+synchronized read pointer), plus the word in the pin register, plus one if ``met_ready`` is
+already high, is 7 or less. A word offered while ``met_ready`` is high therefore always
+has room.
 
-The pins are registered on ``met_clk``, and a word that transfers at one edge is written
-into the FIFO at the next. Its write pointer crosses to clk through two flops, and the
-word is loaded into the read register at the following clk edge, where the packet parser
-takes it. After a reset, the read side leaves reset at the second clk edge at which both
-reset pins are high and marks itself alive one clk edge later. The write side sees that
-through two ``met_clk`` flops, and ``met_ready`` rises at the next ``met_clk`` edge.
+The ``met_`` pins are registered on ``met_clk``, and a word that transfers at one edge is
+written into the FIFO at the next. Its write pointer crosses to clk through two flops, and
+the word is loaded into the read register at the following clk edge, where the packet
+parser takes it.
+
+.. list-table:: ``met_ready`` after a reset, counted in ``met_clk`` edges after the release
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - event
+   * - 2
+     - The write side leaves reset. The read side leaves reset at the second clk edge and
+       confirms its release at the third, at most 25.4 ns after the release.
+   * - 3, 4
+     - The write side's two-flop synchronizer takes the read side's confirmation. The third
+       ``met_clk`` edge comes 40 ns or more after the release, after the third clk edge.
+   * - 5
+     - ``met_ready`` is set.
+   * - 6
+     - The first word offered is accepted.
+
+This holds for a release of ``met_rst_n``, of ``rst_n``, of both, and after a one-cycle
+pulse on ``rst_n``. A synchronizer that resolves late can add one edge.
 
 Packets
 -------
@@ -265,6 +290,10 @@ Words are headers or payload words. A packet is a header followed by its payload
      - any
      - None. Payload words are discarded until the next header.
 
+A header of any type aborts the packet that is still open, which is then lost whole. A
+payload word with no open packet is discarded, and so are payload words beyond a packet's
+count. Only writes to 0x000 and to 0x100 to 0x1FF have an effect.
+
 .. list-table:: Drift sample fields
    :header-rows: 1
    :widths: 10 12 78
@@ -288,11 +317,31 @@ Words are headers or payload words. A packet is a header followed by its payload
 The drift unit clamps each sample to full drift and sets ``sts_clamped`` when it does. The
 formulas are in the marapi-tdi Specification, section Drift.
 
+The drift unit sends a sample to the partitions as four ``drift_`` beats on consecutive
+cycles, rows 0 to 3, with the same slope in each. It is busy for 7 clk cycles per sample,
+and the parser takes no word from the FIFO during that time.
+
 A packet is committed within 40 clk cycles after its last word transfers at ``met_``.
 Committed means that its sample or partition write is live in every partition, or that its
 CLEAR write has acted on the status pins. A packet is committed whole or not at all, and
-packets are committed in the order in which they arrive, because the parser holds the next
-word while the drift unit sends a sample.
+packets are committed in the order in which they arrive.
+
+.. list-table:: Commit latency, from the ``met_clk`` edge that accepts the last word
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - packet
+     - reaches
+     - clk cycles
+   * - WRITE
+     - partition port register
+     - about 8.4, one more with a late synchronizer, up to 12.6 behind a DRIFT
+   * - DRIFT
+     - partition port register, row-3 beat
+     - about 14.4, up to 14.5
+
+The partition's own step from its port register to the live values comes on top, and the
+total stays well under 40.
 
 Registers
 =========
@@ -310,10 +359,10 @@ The port is write-only. Status is visible on the ``sts_`` pins.
      - function
    * - 0x000
      - CLEAR
-     - [1:0]
+     - [2:0]
      - none
-     - Bit 0 = 1 clears ``sts_overflow``, bit 1 = 1 clears ``sts_clamped``. Other bits
-       are ignored.
+     - Bit 0 = 1 clears ``sts_overflow``, bit 1 = 1 clears ``sts_clamped``, bit 2 = 1
+       clears ``sts_line_cut``. Other bits are ignored.
    * - 0x100
      - ROW_ENABLE
      - [3:0]
@@ -324,7 +373,8 @@ The port is write-only. Status is visible on the ``sts_`` pins.
      - [11:0]
      - 0
      - Dark level of stage rows 0 to 3, subtracted with saturation at 0 before
-       resampling. Present from the dark-level ECO on.
+       resampling. A planned late change, present from the dark-level ECO on. Before
+       it, these addresses have no effect.
    * - other
      -
      -
@@ -347,8 +397,17 @@ line.
      - A non-priming line starts and the slot of its output is still busy.
      - CLEAR bit 0, or a core reset.
    * - ``sts_clamped``
-     - The drift unit clamps the slope or an offset of a sample.
+     - The drift unit clamps the slope or an offset of a sample, which happens only when
+       the value lies strictly outside its bound.
      - CLEAR bit 1, or a core reset.
+   * - ``sts_line_cut``
+     - A line is cut, that is an ``in_sol`` beat is accepted while the current line has
+       fewer than 512 accepted beats. The first line after a reset never sets it.
+     - CLEAR bit 2, or a core reset.
+
+For an ``in_sol`` beat sampled at edge t, the top decides keep, overflow and cut at edge
+t+1. Every ``sts_`` pin follows its flag one cycle later, so ``sts_overflow`` and
+``sts_line_cut`` rise at t+2.
 
 Partition ports
 ===============
@@ -371,8 +430,9 @@ partition, except ``res_ready``.
    * - ``rst_n``
      - in
      - 1
-     - The top's synchronized core reset. The partition synchronizes it again (two flops,
-       asynchronous assertion, bypassed in ``test_mode``).
+     - The top's synchronized core reset. The port registers take it directly, and the
+       partition synchronizes it again for everything else (two flops, asynchronous
+       assertion, bypassed in ``test_mode``).
    * - ``part_id``
      - in
      - 2
@@ -482,31 +542,43 @@ Where requests meet
      - outcome
    * - row-buffer ring
      - Row writer (port A) against tap fetch (port B).
-     - A row is read from its west end once its last beat is taken, and every word is
-       read after it has been written. The ring slot is written again three rows later,
+     - A row is read from its west end once the halo pair of its beat 127 is written.
+       Its last lane pairs land one and two cycles later, long before the reader reaches
+       them, and the RTL asserts it. The ring slot is written again three rows later,
        after the row has been read. No address is read and written in one cycle. A cut
-       line's new row 0 reuses the abandoned row's slot, which is never read.
+       line's new row 0 reuses the abandoned row's slot, which is never read, and the
+       abandoned row's pending lane writes are dropped.
    * - accumulator port A
      - Accumulate read against readout read.
-     - The accumulate read wins, and the readout waits for the next free cycle.
+     - The accumulate read wins. The readout uses port B of that bank if it is free
+       (three lanes), or waits.
    * - accumulator port B
-     - Write-back against slot clear.
-     - The write-back wins. The clear of an opened slot ends within 128 cycles of the
-       line start, before the first contribution to that slot.
+     - Write-back against slot clear and readout read.
+     - The write-back wins. The clear wins over the readout once it is urgent, and
+       otherwise gives way. The clear of an opened slot ends within 128 cycles of the
+       line start, before the first contribution to that slot. The marapi-tdi
+       Specification, section Memories, gives the schedule and the urgency rule.
    * - accumulator word
      - Accumulate read against a write-back in flight to the same word.
      - Cannot occur, because two visits to one word are at least one row apart. The RTL
        asserts it. A readout read of a word follows its write-back.
    * - phase table
      - Consumption read against generator write.
-     - The read wins. The generator writes a row only after that row of the current
-       line has been read.
+     - The read wins. The generator writes row r of the next line only after the last
+       group of row r's pass in the current line has been selected.
    * - slot
      - Contribution against a slot that is not open.
      - The contribution is discarded.
    * - busy bit
-     - Keep decision against the clearing of the same busy bit in one cycle.
-     - The bit counts as free, and the output is kept.
+     - Keep decision for an ``in_sol`` beat sampled at edge t against the last beat of
+       the output that holds the bit.
+     - The bit counts as free only if that last beat transferred at edge t-1 or earlier,
+       because the clear is registered. If it transferred at edge t, the bit is still set,
+       the output of the new line is lost and ``sts_overflow`` is set.
+   * - busy bit
+     - A line start that finds its slot free against a busy clear landing in the same
+       cycle.
+     - The line start sets its bit, whatever the clear touches.
    * - merger
      - Four partitions' results.
      - Fixed order: partition 0 pairs 0 to 127, then partitions 1, 2 and 3. The four
@@ -553,7 +625,8 @@ Resets
 
 Edge E is the second rising clk edge at which ``rst_n`` is high, the edge at which the
 synchronized core reset releases. The ingress pins are registered by flops that take their
-reset from the pin, so they already sample at edge E.
+reset from the pin, so they already sample at edge E, and the line logic that judges the
+beat is out of reset from E on.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -566,7 +639,7 @@ reset from the pin, so they already sample at edge E.
      - Every line in progress, every slot, every output line that has not left
        completely (a line cut by the reset stops where ``out_valid`` falls), the busy
        bits, the FIFO contents and the open packet. Live drift becomes 0, ROW_ENABLE 0xF,
-       DARK_OFFSET 0, both statuses 0.
+       DARK_OFFSET 0, all three statuses 0.
      - The FIFO contents and the open packet.
    * - continues
      - Nothing in the clk domain. The metrology write side is held in reset.
@@ -578,10 +651,11 @@ reset from the pin, so they already sample at edge E.
      - ``met_ready`` is low.
    * - first access after
      - An ``in_sol`` beat sampled at edge E is accepted and starts line P, a priming
-       line. A beat sampled before edge E is dropped.
-     - A word offered at the first ``met_clk`` edge at which ``met_ready`` is high is
-       accepted. The parser discards words until the next header, so it is processed if
-       it is a header.
+       line, numbered 0. A beat sampled at E-1 or earlier meets the line logic still in
+       reset and is dropped.
+     - A word offered at the first ``met_clk`` edge at which ``met_ready`` is high (the
+       sixth after the release) is accepted. The parser discards words until the next
+       header, so it is processed if it is a header.
 
 After a core reset, ``met_ready`` rises again once the write side has left reset and has
 seen the read side's release, so the metrology port's first access follows the same rule
@@ -614,7 +688,8 @@ priming line never keeps its output and never sets ``sts_overflow``.
      - P and P+1 never leave. P+2 is the first output that can leave.
    * - cut line m
      - Outputs m-3 to m+1 are lost, and m+2 is lost because line m+1 is priming. Output
-       m-4 and earlier, and m+3 and later, leave.
+       m-4 and earlier, and m+3 and later, leave. ``sts_line_cut`` is set when line m+1
+       starts.
    * - overflow at the start of line n
      - Output n+1 is lost whole, and every other output leaves.
    * - metrology reset

@@ -20,7 +20,8 @@ decoder and the output merger. It contains four copies of one hardened partition
 columns 256p to 256p+255 and five SRAM macros, so the block holds twenty macros.
 
 The ports, registers, packet formats and every ordering rule that you can observe at the
-pins are given in the Interface Specification. This document describes the function, the
+pins are given in the Interface Specification, and what the chip integrator needs is
+collected in the Integration Notes. This document describes the function, the
 architecture that implements it and the physical plan.
 
 Function
@@ -66,7 +67,8 @@ along-scan line steps) into the four rows' values:
    offset_r   = clamp(shift + r * yaw, -lim, lim)     for r = 0 to 3
    step_r     = bit r of the line step field
 
-``sts_clamped`` is set when either clamp acts. The bound holds for every column, because
+``sts_clamped`` is set when either clamp acts, which it does only when a value lies
+strictly outside its bound. The bound holds for every column, because
 ``|S| <= 256 |offset_r| + 512 |slope| <= 256 (3584 - 2 |slope|) + 512 |slope| = 14 x 65536``.
 
 Kernel
@@ -147,17 +149,34 @@ row 3 while the spare cycles pass and the next line's row 0 arrives.
 
 The number of resampler lanes per partition is ``RESAMPLER_LANES``. The customer plans two
 and accepts one to three. One lane needs 256 cycles per row and cannot keep a 576-cycle
-line, so the legal settings are 2 and 3, and both must work. The setting is a package
-constant, ``tdi_pkg::RESAMPLER_LANES``, with 2 as the default, and the three-lane build is
-selected with ``+define+TDI_LANES3``. It is fixed after the first synthesis at the value
-that brings the partition nearer its 16,000-cell estimate.
+line, so the legal settings are 2 and 3, and both must work. The setting is the package
+constant ``tdi_pkg::RESAMPLER_LANES``, chosen at the first synthesis as the value that
+brings the partition nearer its 16,000-cell estimate. That synthesis ran Yosys
+(``synth -flatten``, ``dfflibmap``, ``abc``) against the typical Liberty, with the macros
+left out of the count.
+
+.. list-table:: Partition cells at the first synthesis
+   :header-rows: 1
+
+   * - RTL
+     - two lanes
+     - three lanes
+   * - first RTL (commit f1a2207)
+     - 13,856
+     - 17,028
+   * - after the readout change (commit 228bbbe)
+     - 13,843
+     - 17,751
+
+Three lanes are the product setting. Two lanes are the other legal setting, selected by the
+define ``TDI_LANES2``, and ``make lanes2`` runs the workload with it.
 
 .. list-table:: Resampling work per partition
    :header-rows: 1
 
    * - quantity
      - two lanes
-     - three lanes
+     - three lanes (product)
    * - columns resampled per cycle
      - 2
      - 3
@@ -201,7 +220,8 @@ Units
    * - line control
      - ``line_control``, ``status_port``
      - Keeps the line count and the eight busy bits, makes the keep decision of every line
-       and drives ``sts_overflow``.
+       and holds the overflow and cut-line flags. The status port registers the ``sts_``
+       outputs at the west end, beside their pins.
    * - metrology receiver
      - ``met_receiver``, ``async_fifo``
      - Takes 32-bit words on ``met_clk`` and carries them to ``clk`` through an 8-word
@@ -210,7 +230,8 @@ Units
      - ``packet_parser``, ``config_station``
      - Parses packets, writes the top's CLEAR register, forwards every write in the
        partition range unfiltered on the ``cfg_`` broadcast and hands drift samples to
-       the drift unit. It holds the next word while the drift unit is busy.
+       the drift unit. It holds the next word while the drift unit is busy. One register
+       stage in the middle of the strip carries the ``cfg_`` and ``drift_`` broadcast.
    * - drift unit
      - ``drift_unit``
      - Turns each sample into offset, slope and line step per stage row, clamps them and
@@ -218,7 +239,10 @@ Units
    * - output merger
      - ``output_merger``, ``result_station``
      - Takes the four result streams in column order and drives ``out_``. Results of
-       partitions 1 to 3 travel west through registered stations.
+       partitions 1 to 3 travel west through one registered station per hop (six in
+       all), each two entries deep with a registered ready. The merger makes ``out_sol``
+       from its own counters and asserts that the four partitions agree on ``res_sol``
+       and ``res_slot``.
 
 .. list-table:: Partition units
    :header-rows: 1
@@ -292,61 +316,99 @@ B_DLY are tied to 1. Each partition holds five macros.
 Accumulator ports
 -----------------
 
-Port A of each accumulator bank reads and port B writes. The resampler lanes take
-neighbouring columns, so the sums arrive as whole pairs in column order, and consecutive
-pairs lie in alternate banks. Each pair is read on port A in cycle t, added in cycle t+2
-and written back on port B in that cycle.
+The resampler lanes take neighbouring columns, so the sums arrive as whole pairs in column
+order, and consecutive pairs lie in alternate banks. The accumulate read of a pair is
+issued on port A at pipeline edge e6 (see section Output path and latency), its data is
+registered at e7, and the sum is written back on port B at e8, two cycles after the read.
+A readout read takes only pairs whose write-back has happened.
 
 .. list-table:: Accumulator port priorities
    :header-rows: 1
+   :widths: 14 26 60
 
    * - port
      - first priority
      - otherwise
-   * - A (read)
+   * - A
      - accumulate read
      - readout read (cut-through or stored slot)
-   * - B (write)
+   * - B
      - write-back of a sum
-     - slot clear (writes 0)
+     - slot clear when it is urgent (section Slot clear on open), else a readout read
+       that found port A taken (three lanes only), else the slot clear (writes 0)
 
-With two lanes one pair is made every cycle, so each bank sees an accumulate read every
-other cycle and a write-back every other cycle. Port A of each bank is free in every second
-cycle, and the readout alternates banks in step with the lanes, so it reads one pair per
-cycle while a row is resampled. When the readout falls out of step (after a stall of
+With two lanes one pair is made every cycle. Each bank does its accumulate read and its
+write-back in the same cycles, every other cycle, and the other bank is free in those
+cycles. The readout reads one pair a cycle through port A only, alternating banks, into a
+result queue of three entries. When it falls out of step with the lanes (after a stall of
 ``res_ready``) it loses one cycle and then runs in step again.
 
 With three lanes the lanes produce three columns a cycle. A pair assembler holds the third
 column of an even group until the next group brings its partner, so the accumulator sees
-only whole pairs and never more than one pair per bank in a cycle. The pattern repeats
-every two cycles, with one pair in the first cycle and two (one per bank) in the second.
-Each bank then sees three accumulate reads and three write-backs in four cycles while a
-row is resampled. Port A of each bank is free for the readout in one cycle in four, so the
-readout moves at half rate while a row is resampled and at full rate between rows.
+only whole pairs and never more than one pair per bank in a cycle. Each bank then sees
+three accumulate reads and three write-backs in four cycles during a pass, in this period.
 
-The readout of a pair never starts before the cycle after its write-back, so a bank is
-never read and written at the same address in one cycle.
+.. list-table:: Three-lane port schedule during a pass
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - cycle
+     - port A
+     - port B
+   * - c0
+     - bank 0 accumulate, bank 1 readout
+     - bank 0 readout or clear, bank 1 write-back
+   * - c1
+     - both banks accumulate
+     - both banks write back
+   * - c2
+     - bank 1 accumulate, bank 0 readout
+     - bank 1 readout or clear, bank 0 write-back
+   * - c3
+     - both banks accumulate
+     - both banks write back
+
+Port A alone would leave the readout one pair in two cycles during every row. The readout
+therefore reads through whichever port of a bank is free and can read two pairs in one
+cycle, one per bank. A result queue of four entries smooths this to one pair a cycle at
+``res_``, so the readout keeps the 512-cycle output line during a pass. Between rows both
+ports are free for it.
+
+The RTL asserts that no word is read on one port and written on the other in the same
+cycle.
 
 Slot clear on open
 ------------------
 
 When line n starts with ``pix_keep`` high, slot (n+1) mod 8 opens and its 64 words in each
-bank are written with 0 through port B. Call t0 the cycle in which the partition takes
-the ``pix_sol`` beat from its port register. The clear begins in cycle t0+1 and runs in
-word order whenever port B is free.
+bank are written with 0 through port B, in word order. Call t0 the cycle in which the
+partition takes the ``pix_sol`` beat from its port register. A slot opens only when it is
+free and no clear is running, and the RTL asserts both.
 
-The clear ends by t0+128. Between the start of line n and the end of row 0 of line n, the
-only sums that can reach the accumulator are those of row 3 of line n-1, because rows are
-resampled in order and row 0 of line n is not complete before beat 127 of line n. One row
-holds 64 pairs per bank, so port B of a bank performs at most 64 write-backs after t0. The
-64 clear writes and at most 64 write-backs fit in 128 cycles at one write per cycle.
+The clear must end by t0+128. Between the start of line n and the end of row 0 of line n,
+the only sums that can reach the accumulator are those of row 3 of line n-1, because rows
+are resampled in order and row 0 of line n is not complete before beat 127 of line n. One
+row holds 64 pairs per bank, so port B of a bank performs at most 64 write-backs after t0,
+and the 64 clear writes and those write-backs fit in 128 cycles at one write per cycle.
+
+The clear takes port B whenever the write-back leaves it free and no readout read needs
+it. It becomes urgent, and takes port B ahead of the readout, when its remaining words
+plus the write-backs still possible fill the cycles left before t0+128. The write-backs
+still possible are the rest of the running pass plus 64 for every complete row whose pass
+has not started. The RTL asserts that every clear ends within 128 cycles of its line start.
+
+With a 64-cycle gap after row 3, partition 0's cut-through readout reads 128 pairs in 128
+cycles. With lines back to back (row 0 of line n straight after row 3 of line n-1) the
+bound leaves no slack, because port B of each bank carries 64 write-backs and 64 clear
+words in 128 cycles. While the clear runs, port B then has no cycle for the readout, and
+partition 0's cut-through reads 128 pairs in 167 cycles. That adds about 39 cycles to a
+512-cycle output line, which still fits the 576-cycle line.
 
 The first contribution that can reach slot n+1 comes from row 0 of line n with step_0 = 1.
-Its beat 127 is taken by the partition no earlier than cycle t0+127. The row-done queue,
-the macro read, the couple buffer and the tap window stand between that beat and the
-row's first accumulate read, so the first read of slot n+1 comes no earlier than t0+131,
-after the clear has ended. The argument counts writes and not lanes, so it holds for two
-and three lanes alike. The RTL asserts that a clear has ended before the next slot opens.
+Its beat 127 is taken by the partition no earlier than cycle t0+127, and its first
+accumulate read is issued six cycles later (edges e1 to e6 of the partition pipeline), no
+earlier than t0+133, after the clear has ended. The argument counts writes and not lanes,
+so it holds for two and three lanes alike.
 
 No read-after-write hazard
 --------------------------
@@ -355,7 +417,7 @@ The accumulator has no read-after-write hazard, and it needs no forwarding. With
 every pair is visited once, and every pair of a row goes into one slot, because the line
 step is the same for every column. Two visits to one word therefore belong to two rows.
 Rows are resampled strictly one after another, so two visits to one word are at least one
-row's resampling time apart (128 cycles with two lanes, 85 with three). The read to
+row's resampling time apart (128 cycles with two lanes, 86 with three). The read to
 write-back distance is two cycles. The slot clear precedes the first accumulate read of
 its slot by the bound above, and the readout follows the write-back. The RTL carries an
 assertion that no accumulate read address equals the address of a write-back in flight.
@@ -363,30 +425,34 @@ assertion that no accumulate read address equals the address of a write-back in 
 Row-buffer ring
 ---------------
 
-Port A of each row-buffer bank writes and port B reads. The row writer writes a halo pair
-in the cycle in which the partition takes the odd beat of the pair, lane a's pair one cycle
-later and lane b's pair two cycles later. All three lie in one bank (the pairs of lanes a
-and b from the same beats lie 64 pairs apart), and the next two beats use the other bank,
-so no two writes meet on one port. The RTL asserts it.
+Port A of each row-buffer bank writes and port B reads. For every odd beat that the
+partition registers at its input at edge e, the row writer writes the halo pair at e+1,
+lane a's pair at e+2 and lane b's pair at e+3. All three lie in one bank (the pairs of
+lanes a and b from the same beats lie 64 pairs apart), and the next two beats use the
+other bank, so no two writes meet on one port. The RTL asserts it.
 
-The ring has three row slots per bank, and the ring index advances with every row. The
-reader starts on row k in the cycle after the partition takes its last beat, at the west
-end. At that moment the last pairs of lanes a and b are still queued, but they lie at the
-east end of each lane (words 35 and 67 of the ring slot), which the reader reaches no
-sooner than 28 cycles later. The writer comes back to the ring slot for row k+3, which
-begins at least 256 beats after row k is complete, and row k has been read within 128
-cycles. The reader therefore never passes the writer, and the writer never overwrites a
-row that is still being read. The RTL asserts that the reader never reads a word that is
-being written or is queued. When a line is cut, the new line's row 0 reuses the ring slot
-of the abandoned row, which is never read.
+The ring has three row slots per bank, and the ring index advances with every row. A row
+counts as complete when the halo pair of its beat 127 is written, and the reader can start
+on it in the next cycle, at the west end. The last pairs of lanes a and b land one and two
+cycles later, at the east end of each lane (words 35 and 67 of the ring slot), which the
+reader reaches no sooner than 28 cycles later. When a line is cut inside a row, the lane
+writes still pending for the abandoned row are dropped. The writer comes back to the ring
+slot for row k+3, which begins at least 256 beats after row k is complete, and row k has
+been read within 128 cycles. The reader therefore never passes the writer, and the writer
+never overwrites a row that is still being read. The RTL asserts that the reader never
+reads a word that is being written or is queued. When a line is cut, the new line's row 0
+reuses the ring slot of the abandoned row, which is never read.
 
 The tap fetch reads port B of both banks at one address, a couple of two pairs (four
-columns), in every cycle in which its eight-couple buffer has room. A pass starts at the
-couple that holds the first tap of column 0 and ends at the couple that holds the last tap
-of column 255, from the first and last shifts of the row that the phase generator reports.
-The lanes consume two or three columns a cycle, so the reader stays ahead, and an integer
-offset step costs no cycle with either setting. The reader can start on the next complete
-row while the lanes still finish the current one.
+columns), at most once a cycle and whenever its eight-couple buffer has room. The lanes
+take their taps from a window of three couples, and a fourth couple is read ahead. A pass
+starts at the couple that holds the first tap of column 0 and ends at the couple that holds
+the last tap of column 255, from the shifts of columns 0 and 255 that the phase generator
+keeps per row. The lanes consume two or three columns a cycle and the reader delivers
+four, so the reader stays ahead, and an integer offset step costs no cycle with either
+setting. With three lanes the last group of a row carries the dummy columns 256 and 257,
+which read zero and are never added. The reader can start on the next complete row while
+the lanes still finish the current one.
 
 Phase table port
 ----------------
@@ -394,25 +460,30 @@ Phase table port
 The phase table has one port. Consumption reads first, and the phase generator writes in
 every other cycle. Consumption reads into a four-word buffer, one word per four columns, so
 on average it uses every second cycle with two lanes and three cycles in four with three
-lanes. The generator rewrites row r for line n+1 only after row r of line n has been
-resampled completely, so it never writes a row that is being read. It then has one line
-period less one row, about 448 cycles, before row r of line n+1 is needed. Its 64 writes
-fit even at one free cycle in four. After a reset the generator builds all four rows from
-the reset values.
+lanes. The generator builds row r for line n+1 once the last group of row r's pass in line
+n has been selected, so it never writes an entry that is still to be read. It then has one
+line period less one row, about 448 cycles, before row r of line n+1 is needed. Its 64
+writes fit even at one free cycle in four. After a reset the generator builds all four rows
+from the reset values before the first pass.
+
+The generator saturates S to +-14 columns, as a guard for a partition driven directly
+without the drift unit's clamp. The line step and the row enable of a group are taken from
+the phase entry of the group's first column.
 
 Line control and slots
 ======================
 
 Line numbers n count the start-of-line flags that the top accepts, modulo 8 in hardware.
-An accepted beat with ``in_sol`` high starts line n at row 0, beat 0. The lane distributor
+An accepted beat with ``in_sol`` high starts line n at row 0, beat 0. The first line after a
+core reset is line 0 at both levels (the line counters reset to 7). The lane distributor
 and every partition apply the following rules identically, and the top makes every keep
 decision, so the four partitions always hold the same slots.
 
 Cut line
    If line n-1 was in progress (started, fewer than 512 beats accepted) when line n
-   starts, line n-1 is a cut line. Beats after beat 511 of a line, and beats before the
-   first ``in_sol`` after a reset, are dropped. Each partition detects the cut by the same
-   rule, from the same stream.
+   starts, line n-1 is a cut line, and the top sets ``sts_line_cut``. Beats after beat 511
+   of a line, and beats before the first ``in_sol`` after a reset, are dropped. Each
+   partition detects the cut by the same rule, from the same stream.
 
 Priming line
    The first line after a core reset and the line right after a cut line are priming
@@ -432,7 +503,9 @@ Busy bits
    merger learns L mod 8 from ``res_slot``. When line n-1 is found cut at the start of line
    n, the busy bits of outputs n-4 to n (those that line n-1 could feed) clear. An output
    that has started to leave is never among them, because a started output is complete
-   and completion needs row 3 of its last line, which a cut line never reaches.
+   and completion needs row 3 of its last line, which a cut line never reaches. The clear
+   from the merger is registered, and the cycle-level outcome is given in the Interface
+   Specification, section Where requests meet.
 
 Each partition keeps one slot per output line modulo 8, with these states.
 
@@ -444,22 +517,25 @@ Each partition keeps one slot per output line modulo 8, with these states.
      - entered when
      - behaviour
    * - free
-     - after reset, when the merger takes the slot's 128th pair, or when a cut line drops
-       the slot's output
+     - after reset, when the merger takes the slot's 128th pair (pair 127), or when a cut
+       line drops the slot's output
      - Contributions are discarded.
    * - open
      - line n starts with ``pix_keep`` high (slot n+1), with the clear above
      - Contributions are added.
    * - complete
-     - row 3 of line L+3 has been resampled completely
+     - the last group of row 3 of line L+3 is written back, whatever ``step_3`` was
      - Contributions are discarded. Pairs are read out in pair order to ``res_``, and
-       complete slots in the order in which they completed.
+       complete slots in the order in which they completed, which an eight-entry queue
+       keeps.
 
 Pairs of the completing slot may be read out as soon as row 3 of line L+3 has written them
-(cut-through). The exact rule for which output lines leave after a reset, a cut line or an
-overflow is given in the Interface Specification, section Output lines. It follows from the
-states above: after a core reset the first output that can leave is P+2 (P the first
-line), a cut line m loses outputs m-3 to m+2, and an overflow loses exactly one output.
+(cut-through). The readout sits behind the result queue, so no combinational path runs from
+``res_ready`` to the SRAMs. The exact rule for which output lines leave after a reset, a
+cut line or an overflow is given in the Interface Specification, section Output lines. It
+follows from the states above: after a core reset the first output that can leave is P+2 (P
+the first line), a cut line m loses outputs m-3 to m+2, and an overflow loses exactly one
+output.
 
 Drift and register generations
 ==============================
@@ -481,9 +557,10 @@ build copy
 
 Line m is therefore resampled with the drift and registers that were live at the start of
 line m-1, and a sample takes effect at the second line start after it is committed. The
-same holds for ROW_ENABLE. A packet is committed within 40 cycles of its last word at the
-``met_`` port, which gives the window of the Interface Specification, section Configuration
-and drift against the line.
+same holds for ROW_ENABLE and, from the dark-level change on, for DARK_OFFSET. A packet is
+committed within 40 cycles of its last word at the ``met_`` port (the Interface
+Specification, section Packets, gives the commit latency), which gives the window
+of section Configuration and drift against the line of that document.
 
 Output path and latency
 =======================
@@ -494,68 +571,96 @@ line leaves early, and otherwise reads the stored slot. Partitions 1 to 3 follow
 in column order, and a line needs 512 output cycles. If the framer holds ``out_ready`` low,
 the slots hold the sums, and the ingress never waits.
 
-The latency goal is 20 cycles from the edge that samples the last row-3 beat of input line
-L+3 to the edge at which the framer takes the first beat of output L, with the framer
-ready. The estimate is 16 cycles. The RTL column counts the registers on the path of
-the first beat (columns 0 and 1 of partition 0) after the sampling edge, and the edge at
-which the framer takes the beat. The estimate counted the input register instead of that
-last edge, so both totals cover the same span. Every station added on this path must be
-paid for from the margin.
+The latency goal is 20 cycles from the edge t that samples the last row-3 beat of input
+line L+3 to the edge at which the framer takes the first beat of output L, with the framer
+ready. The first beat carries columns 0 and 1 of partition 0. The top's share of its path
+is 4 cycles (ingress station, partition port register, merge station and output register).
+The partition pipeline's edges e0 to e10 count from the edge at which the partition
+registers the beat at its input. The estimate was 16 cycles with 4 in hand, and every
+station added on this path must be paid for from the margin.
 
-.. list-table:: Latency budget
+.. list-table:: Latency of the first beat
    :header-rows: 1
-   :widths: 56 14 30
+   :widths: 64 16 20
 
    * - station
-     - estimate
-     - RTL
-   * - input register and ingress station (``pix_``)
-     - 2
+     - edge
+     - cycles after t
+   * - input register samples the last row-3 beat
+     - t
+     - 0
+   * - ingress station (``pix_``)
+     - t+1
      - 1
-   * - partition port register and row-done queue
+   * - partition port register
+     - e0 = t+2
+     - 2
+   * - halo pair of beat 127 written, row queued
+     - e1
      - 3
-     - 2
-   * - row-buffer macro read and couple buffer
-     - 2
-     - 2
-   * - tap window (second or third couple of the first window)
-     - 1
-     - 1 or 2
-   * - resampler
-     - 3
-     - 3
-   * - accumulator read, add and write-back
-     - 1
-     - 1
-   * - cut-through read-back through port A
-     - 1
-     - 1
-   * - partition result register
-     - 1
-     - 1
-   * - merger station and output station
-     - 2
-     - 2
+   * - first two row-buffer reads
+     - e2, e3
+     - 5
+   * - both couples in the tap window
+     - e4
+     - 6
+   * - taps and weights registered
+     - e5
+     - 7
+   * - products, accumulate read issued
+     - e6
+     - 8
+   * - lane output and accumulator read data
+     - e7
+     - 9
+   * - write-back
+     - e8
+     - 10
+   * - read-back of the pair
+     - e9
+     - 11
+   * - partition result register (``res_valid``)
+     - e10 = u
+     - 12
+   * - merge station
+     - u+1
+     - 13
+   * - output register (``out_valid``)
+     - u+2
+     - 14
    * - edge at which the framer takes the beat
-     -
-     - 1
-   * - total
-     - 16
-     - 15 or 16
-   * - measured, workload run (``output_latency_cycles``)
-     -
-     - to be measured
-   * - margin against 20
-     - 4
-     - 4 by the count above
+     - u+3
+     - 15
 
-The tap window waits for a second couple when the first window of the row fits in two
-couples and for a third when it needs three, which depends on the row's shift at column 0.
-The last lane b pair of the row is written two cycles after the last beat, but the pass
-starts at the west end, so that pair is not on the path of the first beat.
+With two lanes the partition share is exactly these 10 cycles, and the total is 15. With
+three lanes ``res_valid`` comes 11 to 12 cycles after e0 when row 3 is followed by a
+64-cycle gap, for a total of 16 to 17. With lines back to back, where the slot clear leaves port B
+no slack (section Slot clear on open), it comes 13 to 14 cycles after e0, for a total of
+18 to 19. Both stay within the goal.
 
 The bench measures the largest latency of the sustained workload as
 ``output_latency_cycles`` and the longest line period at the output as ``line_cycles``.
+
+.. list-table:: Measured, workload run (``signoff run --only design,bench``)
+   :header-rows: 1
+
+   * - setting
+     - commit
+     - ``line_cycles``
+     - ``output_latency_cycles``
+   * - three lanes (product)
+     - 228bbbe
+     - 576
+     - 16
+   * - two lanes
+     - 8a34b93
+     - 576
+     - 15
+
+The goals are 576 and 20. The two-lane figures come from the run at commit 8a34b93, when two
+lanes were still the default and before the readout change. The workload run leaves its 64
+spare cycles after row 3, so the 18 to 19 cycles with lines back to back are counted, not
+measured.
 
 Floorplan
 =========
@@ -712,8 +817,8 @@ Every signal pin of the block lies on the south edge, in this order from west to
      - signal pins
      - scan pins
    * - framer
-     - ``out_valid``, ``out_ready``, ``out_sol``, ``out_data[0]`` to ``out_data[31]``,
-       ``sts_overflow``, ``sts_clamped``
+     - ``out_data[0]`` to ``out_data[31]``, ``out_ready``, ``out_sol``, ``out_valid``,
+       ``sts_clamped``, ``sts_line_cut``, ``sts_overflow``
      -
    * - partition 0
      - ``in_data[0]`` to ``in_data[23]`` (lanes 0 and 1)
@@ -723,7 +828,7 @@ Every signal pin of the block lies on the south edge, in this order from west to
      - chains 4 to 7
    * - middle
      - ``in_valid``, ``in_sol``, ``clk``, ``rst_n``, ``test_mode``
-     - ``scan_en``, chains 16 to 18
+     - ``scan_en``, chains 16 to 19
    * - partition 2
      - ``in_data[48]`` to ``in_data[71]`` (lanes 4 and 5)
      - chains 8 to 11
@@ -733,10 +838,12 @@ Every signal pin of the block lies on the south edge, in this order from west to
    * - east end
      - ``met_clk``, ``met_rst_n``, ``met_valid``, ``met_ready``, ``met_data[0]`` to
        ``met_data[31]``
-     - chain 19
+     -
 
-Within a group, bus bits ascend from west to east. A scan chain's ``scan_in`` and
-``scan_out`` pins stand together.
+Within a group, bus bits ascend from west to east, and the pins stand at a 4.8 um pitch on
+Metal2. A scan chain's ``scan_in`` and ``scan_out`` pins stand together, after the lanes
+of their partition. The ``in_sol`` pin ends at the middle of the die, and the pins of
+partitions 1 and 3 are centred under their partitions.
 
 The merger sits at the west end, beside partition 0 and the ``out_`` pins, because the
 first beat of a line comes from partition 0. The drift unit and the configuration decoder
@@ -785,9 +892,10 @@ Resets
 
 There are two resets, ``rst_n`` and ``met_rst_n``, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain. The
-partition synchronizes the top's core reset again. Each side of the metrology FIFO is reset
-asynchronously by either reset pin, so a short pulse on the other domain's reset is never
-missed, and is released by its own synchronizer.
+partition synchronizes the top's core reset again. Its port registers take the partition's
+``rst_n`` port directly, and everything else in it takes the re-synchronized reset. Each
+side of the metrology FIFO is reset asynchronously by either reset pin, so a short pulse on
+the other domain's reset is never missed, and is released by its own synchronizer.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -803,7 +911,7 @@ missed, and is released by its own synchronizer.
      - Drift 0 (shift, slope, offsets, steps), ROW_ENABLE = 0xF.
      - Kept.
    * - statuses
-     - ``sts_overflow`` and ``sts_clamped`` cleared.
+     - ``sts_overflow``, ``sts_clamped`` and ``sts_line_cut`` cleared.
      - Kept.
    * - metrology FIFO and parser
      - Both FIFO sides emptied, the parser discards words until the next header.
@@ -816,9 +924,17 @@ missed, and is released by its own synchronizer.
      - A header offered at the first ``met_clk`` edge with ``met_ready`` high is accepted.
 
 Edge E is the second rising clk edge at which ``rst_n`` is high, the edge at which the top's
-synchronized reset releases. The ingress pins are registered by flops that take their reset
-from the pin, so the beat sampled at edge E is already in the input register when the line
-logic leaves reset, and it is accepted. A beat sampled before edge E is dropped. The
+synchronized reset releases. The ingress pin registers are reset straight from the
+``rst_n`` pin and sample at every edge, E included. The line logic and the ingress station
+take the synchronized core reset, which releases at E. A beat sampled at E is therefore
+judged by line logic that is already out of reset, and it is accepted and registered in
+the ingress station at E+1. A beat sampled at E-1 meets a station still in reset and is
+dropped. The partition's port registers, reset from its ``rst_n`` port, take the beat at
+E+2 and hold it while the partition's own synchronizer releases.
+
+The packet parser's packet state takes either reset (through the FIFO's read-side reset).
+Its outputs to the drift unit, the ``cfg_`` broadcast and the status clears take the core
+reset only, so a metrology reset alone never touches drift, registers or statuses. The
 Interface Specification, section Resets, gives what is lost and the outcome of each access
 around a reset.
 
@@ -827,7 +943,8 @@ Test
 
 Every flip-flop is a scan flip-flop with an asynchronous reset, except the SRAM contents and
 the metrology FIFO storage, which have no reset. The flow inserts the chains. The RTL ties
-``scan_out`` to 0, and scan insertion connects it.
+``scan_out`` to 0, and scan insertion connects it. At the top, ``scan_out[19:16]`` is tied
+to 0 and ``scan_in[19:16]`` is unused in the RTL, and scan insertion connects both.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -850,11 +967,27 @@ ends on a synchronizer's first stage. Shift runs at 20 MHz on both clocks with `
 and ``test_mode`` high.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate three groups of
-registers. The partition register block is clocked only for a write, a drift beat or a
-line start, the drift unit only while it handles a sample, and each resampler lane only
-while samples pass through it. ``test_mode`` drives their scan enable and holds them
-open. In ``test_mode`` every reset synchronizer is bypassed and the reset ports drive the
-resets directly. ``test_mode`` is 0 and static in functional mode.
+registers.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gated registers
+     - gate enabled by
+   * - partition register block
+     - a register write, a drift beat or a line start
+   * - drift unit datapath
+     - a sample being handled
+   * - each resampler lane
+     - its input valid or either of its internal valid stages
+
+Every gate is also held open while its own reset is asserted. Registers behind a gate must
+take their reset even when the reset is already low at the start, and every simulation
+starts that way. Such a start has no falling reset edge, so a register takes its reset only
+at a clock edge, and a closed gate would leave it without its reset value. ``test_mode``
+drives the gates' scan enable and holds them open. In ``test_mode`` every reset
+synchronizer is bypassed and the reset ports drive the resets directly. ``test_mode`` is 0
+and static in functional mode.
 
 Power
 =====
