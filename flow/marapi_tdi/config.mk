@@ -1,0 +1,63 @@
+# marapi_tdi flow settings
+
+export DESIGN_NAME = marapi_tdi
+export DESIGN_NICKNAME = marapi_tdi
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+export BLOCK_DIR = $(FLOW_DIR)/marapi_tdi
+export TDI_SDC = $(PROJECT_ROOT)/constraints/marapi_tdi.sdc
+
+# Partition views
+export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/tdi_partition.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_RESULTS)/tdi_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_RESULTS)/tdi_partition_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# Give synthesis the SRAM views too, so that the wrappers in the partition's RTL elaborate
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export LIB_FILES = $(SLOW_LIB_FILES) $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Synthesis
+export VERILOG_FILES = $(TDI_TOP_RTL)
+export SDC_FILE = $(TDI_SDC)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Four partitions in a row along the north, the top logic in the strip below them.
+export DIE_AREA = 0 0 4790.40 1901.34
+export CORE_AREA = 10.08 11.34 4780.32 1890.0
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros_fixed.tcl
+export MACRO_PLACE_HALO = 6 6
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/stitch.tcl
+export SCAN_CHAIN_PORTS = 16 17 18 19
+export SCAN_CHAIN_CLOCKS = clk clk clk met_clk
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/connect.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+
+# Routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

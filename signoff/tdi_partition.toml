@@ -1,0 +1,62 @@
+# tdi_partition sign-off configuration
+include = "signoff/tdi_partition.limits.toml"
+design = "designs/tdi_partition.json"
+patience = 2
+
+[files]
+synth = "build/tdi_partition/1_synth.v"
+odb = "build/tdi_partition/6_final.odb"
+gds = "build/tdi_partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdi_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdi_partition.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets of the partition, from the top's timing of the strip.
+# Inputs come from top registers in the strip below the partition's south edge: about 1.5 ns
+# outside (clock-to-output, up to 850 um of buffered wire, 100 ps of skew), so 4.0 ns leaves
+# the top 2.5 ns spare and the partition 4.2 ns to its port register.
+[[timing.port]]
+name = ["pix_*", "drift_*", "cfg_*", "part_id*", "test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Results go from the partition's result register to a merger station in the strip.
+[[timing.port]]
+name = ["res_valid", "res_sol", "res_slot*", "res_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# The ready comes from a station register in the strip and reaches the readout directly.
+[[timing.port]]
+name = ["res_ready"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+# Scan shift, every port.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Every other port, with the drivers and loads of the top's limits.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
