@@ -32,6 +32,7 @@ FLAG_FIGURES = 0x01
 
 STS_OVERFLOW = 0
 STS_CLAMPED = 1
+STS_LINE_CUT = 2
 
 READY_HIGH = 0
 READY_LOW_FOR = 1
@@ -47,6 +48,7 @@ class Case:
         self.ops = []
         self.groups = []
         self.cycles = 0
+        self.cuts = []
 
     def op(self, *args):
         if len(args) == 1 and isinstance(args[0], tuple):
@@ -128,6 +130,23 @@ def met_op(case, words, resets=None, idles=()):
     return ('met', case.group(words, resets, idles))
 
 
+def ready_random(seed, density=1, run=1):
+    """Random framer stalls: a low starts with probability density/16 and lasts 1 to run cycles."""
+    return ('ready', READY_RANDOM | (density << 4) | (run << 8), seed)
+
+
+def line_cut_flag(c, allowed, clear_bits=3):
+    """Events of the line whose start cuts the previous one.
+
+    sts_line_cut must rise, survive a CLEAR of the other bits and fall on CLEAR bit 2.
+    The caller allows bit 2 before the cutting start of line.
+    """
+    return {1: [expect(STS_LINE_CUT, 1, 20)],
+            40: [met_op(c, clear(clear_bits))],
+            250: [expect(STS_LINE_CUT, 1, 0), met_op(c, clear(1 << STS_LINE_CUT))],
+            420: [expect(STS_LINE_CUT, 0, 0), allow(allowed)]}
+
+
 # Runs
 
 def case_workload():
@@ -192,7 +211,14 @@ def case_backpressure400():
     c.op(allow(0))
     c.met(drift(mag=1792), wait=True)
     c.idle(150)
-    for n in range(17):
+    # irregular stalls: single-cycle pulses, runs of up to 3, a dense stretch
+    patterns = {13: ready_random(0x1D3, density=2, run=1),
+                14: ready_random(0x2E7, density=1, run=3),
+                15: ready_random(0x3F1, density=3, run=2),
+                16: ready_random(0x4A9, density=1, run=2),
+                18: ready_random(0x5B5, density=3, run=1),
+                20: ('ready', READY_HIGH, 0)}
+    for n in range(21):
         events = {}
         if n == 5:
             events = {512: [('ready', READY_LOW_FOR, 400)]}
@@ -200,9 +226,11 @@ def case_backpressure400():
             events = {100: [('ready', READY_LOW_FOR, 400)]}
         if n == 8:
             events = {200: [met_op(c, drift(shift=0, mag=-1792))]}
+        if n in patterns:
+            events = {130: [patterns[n]]}
         c.line(400 + n, kind=0, events=events)
     c.op(expect(STS_OVERFLOW, 0, 0))
-    c.end()
+    c.end(drain=1800)
     return c
 
 
@@ -263,14 +291,22 @@ def case_core_reset():
     c.op(allow(0))
     c.met(drift(shift=-300, yaw=77, mag=-400, steps=0), wait=True)
     c.idle(150)
-    for n in range(7):
-        c.line(700 + n, kind=0)
+    for n in range(9):
+        if n == 8:
+            c.op(allow(1 << STS_LINE_CUT))
+        c.line(700 + n, kind=0, beats=300 if n == 7 else 512,
+               events={1: [expect(STS_LINE_CUT, 1, 20)]} if n == 8 else None)
 
-    # reset in row 1 with a drift packet cut after two words
+    # reset in row 1 with a drift packet cut after two words and sts_line_cut set;
+    # beats without a start of line follow, and the next line is a priming line
     cut = c.group(drift(shift=900, yaw=-900, mag=1700, steps=0xF))
-    c.line(707, kind=0, beats=200, period=None,
+    c.line(709, kind=0, beats=200, period=None,
            events={200: [('met', cut), ('met_wait_words', 2),
-                         ('core_reset', 12, 97, 160, 1)]})
+                         ('core_reset', 12, 97, 160, 1),
+                         expect(STS_LINE_CUT, 0, 0), allow(0)]})
+    c.op('beats', 0x66, 0, 0, 300, False, 0)
+    c.idle(60)
+    c.cycles += 360
     for n in range(7):
         events = {}
         if n == 0:
@@ -290,6 +326,7 @@ def case_core_reset():
         c.line(720 + n, kind=3 if n == 2 else 0)
     c.op(expect(STS_OVERFLOW, 0, 0))
     c.op(expect(STS_CLAMPED, 0, 0))
+    c.cuts = [7]
     c.end()
     return c
 
@@ -327,20 +364,38 @@ def case_met_reset():
 
 def case_lost_beat():
     c = Case('lost_beat')
-    c.op(allow(1 << STS_CLAMPED))
+    base = 1 << STS_CLAMPED
+    c.op(allow(base))
     c.met(drift(shift=64, yaw=-21, mag=-1790), wait=True)
     c.idle(30)
     c.op('beats', 0x77, 0, 0, 40, False, 0)
     c.idle(100)
-    for n in range(17):
-        beats, extra, period = 512, 0, LINE_PERIOD
-        if n == 6:
-            beats = 511
-        if n == 8:
-            beats = 100
+
+    # Cut lines: beats sent, and no idle before the next start of line where period is None.
+    # A cut of line m frees the slots of outputs m-3 to m+1 (slot = output mod 8). The cuts
+    # at 6, 17, 24 and 33 free every slot index while it is busy, and later lines that are
+    # not priming reuse each of them. The cuts at 17, 24, 33 and 42 land 5 to 60 beats into
+    # a row, while the row before is being resampled.
+    cuts = {6: (511, LINE_PERIOD), 8: (100, LINE_PERIOD), 17: (256 + 10, None),
+            24: (128 + 40, LINE_PERIOD), 33: (384 + 60, None), 42: (384 + 5, None)}
+    gaps = {11, 22, 23, 24, 31, 32, 33, 40, 41, 42}
+    for n in range(50):
+        beats, period = cuts.get(n, (512, LINE_PERIOD))
+        extra = 0
+        events = {}
+        if n - 1 in cuts:
+            c.op(allow(base | 1 << STS_LINE_CUT))
+            if n not in cuts or cuts[n][0] > 420:
+                events = line_cut_flag(c, base)
+            else:
+                events = {1: [expect(STS_LINE_CUT, 1, 20)]}
         if n == 12:
             extra, period = 9, 900
-        c.line(900 + n, kind=0 if n % 2 else 4, beats=beats, extra=extra, period=period)
+        if n == 27:
+            events.setdefault(100, []).append(('ready', READY_LOW_FOR, 400))
+        c.line(900 + n, kind=0 if n % 2 else 4, beats=beats, extra=extra, period=period,
+               gap=1 if n in gaps else 0, events=events)
+    c.cuts = sorted(cuts)
     c.op(expect(STS_OVERFLOW, 0, 0))
     c.end()
     return c
@@ -351,13 +406,20 @@ def case_line_step():
     c.op(allow(1 << STS_CLAMPED))
     c.met(drift(shift=-200, yaw=45, mag=-300, steps=0b0101), wait=True)
     c.idle(150)
+
+    # Line steps 0000, 0001, 0011, 0111, 1111 on consecutive lines leave one output line
+    # with no contribution, which must read 0 from its cleared slot. Steps 1111, 1110,
+    # 1100, 1000, 0000 give one output line eight contributions.
     steps = [0b0000, 0b1111, 0b0110, 0b1001, 0b0011, 0b1100, 0b1010, 0b0001,
-             0b1000, 0b1111, 0b0000, 0b0101]
-    for n in range(14):
+             0b1000, 0b1111, 0b0000, 0b0101, 0b0000, 0b0000, 0b0001, 0b0011,
+             0b0111, 0b1111, 0b1111, 0b1110, 0b1100, 0b1000, 0b0000, 0b0000]
+    for n in range(28):
         events = {}
         if n < len(steps):
-            events = {220 + 7 * n: [met_op(c, drift(shift=-200 + 37 * n, yaw=45 - 11 * n,
-                                                    mag=-300 + 150 * n, steps=steps[n]))]}
+            events = {220 + 7 * (n % 12): [met_op(c, drift(shift=-200 + 37 * (n % 12),
+                                                           yaw=45 - 11 * (n % 12),
+                                                           mag=-300 + 150 * (n % 12),
+                                                           steps=steps[n]))]}
         c.line(1000 + n, kind=(2, 0, 3)[n % 3], events=events)
     c.op(expect(STS_OVERFLOW, 0, 0))
     c.end()
@@ -456,6 +518,7 @@ def build(case, out_dir):
 
     kept = [L for L, _ in result.outputs]
     cuts = [x.index for x in result.lines if x.cut]
+    assert not case.cuts or cuts == case.cuts, (case.name, cuts, case.cuts)
     print("%-18s %3d lines, cut %s, %2d outputs %s, about %d cycles"
           % (case.name, len(result.lines), cuts or '-', len(kept), kept, case.cycles))
     return result

@@ -46,6 +46,7 @@ module marapi_tdi_tb;
   logic [31:0] met_data = '0;
   logic sts_overflow;
   logic sts_clamped;
+  logic sts_line_cut;
   logic [19:0] scan_out;
 
   marapi_tdi dut (
@@ -65,6 +66,7 @@ module marapi_tdi_tb;
     .met_data     (met_data),
     .sts_overflow (sts_overflow),
     .sts_clamped  (sts_clamped),
+    .sts_line_cut (sts_line_cut),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
     .scan_in      (20'd0),
@@ -85,9 +87,9 @@ module marapi_tdi_tb;
   // Bench state
   int unsigned cycle = 0;
   int errors = 0;
-  logic [1:0] sts_allowed = 2'b00;
+  logic [2:0] sts_allowed = 3'b000;
   logic overflow_seen = 1'b0;
-  logic [1:0] sts_reported = 2'b00;
+  logic [2:0] sts_reported = 3'b000;
   logic running = 1'b0;
 
   int drive_tag = -1;
@@ -108,6 +110,9 @@ module marapi_tdi_tb;
   int unsigned ready_low_until = 0;
   logic ready_random = 1'b0;
   logic [31:0] ready_seed = '0;
+  logic [3:0] ready_density = 4'd1;
+  logic [1:0] ready_run = 2'd1;
+  int ready_low_left = 0;
 
   // Output line bookkeeping, one entry per line of the case's table
   logic [1:0] observed [0:MAX_LINES-1];
@@ -205,11 +210,21 @@ module marapi_tdi_tb;
   end
 
   // Framer ready
+  // A random low starts with probability density/16 and lasts 1 to run cycles.
   always @(posedge clk) begin
     logic [31:0] hash;
+    logic low;
     hash = (cycle * 32'h9e3779b1) ^ ready_seed;
     hash = hash * 32'h85ebca6b;
-    out_ready <= (cycle + 1 >= ready_low_until) && !(ready_random && hash[31:28] == 4'd0);
+    low = 1'b0;
+    if (ready_low_left > 0) begin
+      low = 1'b1;
+      ready_low_left--;
+    end else if (ready_random && hash[31:28] < ready_density) begin
+      low = 1'b1;
+      ready_low_left = int'(hash[25:24]) % int'(ready_run);
+    end
+    out_ready <= (cycle + 1 >= ready_low_until) && !low;
   end
 
   // Status monitor
@@ -223,6 +238,10 @@ module marapi_tdi_tb;
         fail("sts_clamped set where no drift sample clamps");
         sts_reported[1] = 1'b1;
       end
+      if (sts_line_cut && !sts_allowed[2] && !sts_reported[2]) begin
+        fail("sts_line_cut set where no line was cut since reset or the last clear");
+        sts_reported[2] = 1'b1;
+      end
       if (sts_overflow) begin
         overflow_seen = 1'b1;
       end
@@ -230,16 +249,16 @@ module marapi_tdi_tb;
   end
 
   task automatic expect_status(input int bit_index, input logic value, input int timeout);
-    logic [1:0] status;
+    logic [2:0] status;
+    string names [3] = '{"sts_overflow", "sts_clamped", "sts_line_cut"};
     for (int k = 0; k <= timeout; k++) begin
       @(posedge clk);
-      status = {sts_clamped, sts_overflow};
-      if (status[bit_index] == value) begin
+      status = {sts_line_cut, sts_clamped, sts_overflow};
+      if (status[bit_index] === value) begin
         return;
       end
     end
-    fail($sformatf("%s is not %0d within %0d cycles", bit_index ? "sts_clamped" : "sts_overflow",
-                   value, timeout));
+    fail($sformatf("%s is not %0d within %0d cycles", names[bit_index], value, timeout));
   endtask
 
   // Ingress monitor: line starts, last beats, packet timing
@@ -425,15 +444,17 @@ module marapi_tdi_tb;
           core_reset(int'(op[47:32]), int'(op[31:24]), int'(op[23:16]), op[0]);
         end
         OP_STS_ALLOW: begin
-          sts_allowed = op[1:0];
+          sts_allowed = op[2:0];
         end
         OP_EXPECT_STS: begin
           fork
-            expect_status(int'(op[0]), op[4], int'(op[39:16]));
+            expect_status(int'(op[1:0]), op[4], int'(op[39:16]));
           join_none
         end
         OP_READY: begin
           ready_random = (op[3:0] == 4'd2);
+          ready_density = (op[7:4] == 4'd0) ? 4'd1 : op[7:4];
+          ready_run = (op[9:8] == 2'd0) ? 2'd1 : op[9:8];
           ready_seed = {op[47:16]};
           ready_low_until = (op[3:0] == 4'd1) ? cycle + op[47:16] : 0;
           if (op[3:0] == 4'd1) begin
@@ -457,12 +478,14 @@ module marapi_tdi_tb;
   //   in increasing line order, with out_sol on beat 0 only and valid/data held under a stall;
   //   the exact set of output lines that leave, from the model (line starts, cut and priming
   //   lines, resets) and from the slot busy rule evaluated on the observed out_ timing;
-  //   sts_overflow and sts_clamped only where the case allows them, rising and clearing
-  //   where it expects; out_valid low during a core reset, met_ready low during either reset;
+  //   sts_overflow, sts_clamped and sts_line_cut only where the case allows them, rising and
+  //   clearing where it expects; out_valid low during a core reset, met_ready low during either reset;
   //   metrology packets complete at least 100 cycles before the next line start.
   // Not checked: internal pipeline timing other than the two figures, ingress beats dropped
-  //   one cycle before the first accepted edge (no visible effect), scan, and the status
-  //   bits for drift samples that lie exactly at a clamp limit.
+  //   one cycle before the first accepted edge (no visible effect), scan, the status
+  //   bits for drift samples that lie exactly at a clamp limit, a status set and its CLEAR
+  //   in the same cycle, and the cycles at which beats leave beyond the two figures (the
+  //   framer may see out_valid fall between beats of a line).
 
   // Output monitor
   function automatic int first_candidate(input logic [63:0] mask);
