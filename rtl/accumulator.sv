@@ -71,7 +71,8 @@ module accumulator
   // Two lanes leave a bank both ports free in the same cycles, so only three lanes read
   // out through port B and two pairs a cycle
   localparam bit DUAL_READOUT = LANES == 3;
-  localparam int RESULT_DEPTH = DUAL_READOUT ? 4 : 3;
+  localparam int RESULT_DEPTH = DUAL_READOUT ? 5 : 4;
+  localparam int INDEX_WIDTH = DUAL_READOUT ? 3 : 2;
 
   // Slot states and readout order
   slot_state_t     slot_state [8];
@@ -92,7 +93,8 @@ module accumulator
   bank_access_t    add_stage [2];
   group_info_t     read_info;
   group_info_t     add_info;
-  logic [1:0][31:0] partial_sum;
+  logic [1:0][31:0] port_a_data;
+  logic [1:0][31:0] port_b_data;
   logic [31:0]     pair_first;
   logic [31:0]     pair_second;
   logic [1:0][31:0] sum;
@@ -129,11 +131,13 @@ module accumulator
   logic [1:0]      port_a_free;
   logic [1:0]      port_b_free;
   readout_t        inflight [2];
+  readout_t        landing [2];
   result_t         arriving [2];
   result_t         result [RESULT_DEPTH];
-  result_t         result_next [RESULT_DEPTH];
+  result_t         result_stay [RESULT_DEPTH];
+  result_t         result_shift [RESULT_DEPTH];
   logic [2:0]      result_count;
-  logic [2:0]      result_base;
+  logic [2:0]      result_arrivals;
   logic            result_pop;
 
   // Map the group's pairs to banks
@@ -196,16 +200,15 @@ module accumulator
     end
   end
 
-  // Keep the read data of each bank for the add
+  // Register the read data of both ports with no logic in front. The macro's
+  // clock-to-output leaves no room for a select or enable before the flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_sum <= '0;
+      port_a_data <= '0;
+      port_b_data <= '0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (read_stage[bank].valid) begin
-          partial_sum[bank] <= a_read_data[bank];
-        end
-      end
+      port_a_data <= a_read_data;
+      port_b_data <= b_read_data;
     end
   end
 
@@ -245,9 +248,9 @@ module accumulator
   // Add the pair to the read sums
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      sum[bank][15:0] = partial_sum[bank][15:0]
+      sum[bank][15:0] = port_a_data[bank][15:0]
                       + (add_stage[bank].second ? pair_second[15:0] : pair_first[15:0]);
-      sum[bank][31:16] = partial_sum[bank][31:16]
+      sum[bank][31:16] = port_a_data[bank][31:16]
                        + (add_stage[bank].second ? pair_second[31:16] : pair_first[31:16]);
       sum_write[bank] = add_stage[bank].valid && slot_state[add_info.slot] == SLOT_OPEN;
     end
@@ -387,7 +390,9 @@ module accumulator
                              && (slot_state[readout_slot] == SLOT_COMPLETE
                                  || (completing_valid && completing_slot == readout_slot
                                      && {1'b0, readout_next_pair} < progress));
-  assign readout_space = result_count + {2'd0, inflight[0].valid} + {2'd0, inflight[1].valid};
+  assign readout_space = result_count
+                       + {2'd0, inflight[0].valid} + {2'd0, inflight[1].valid}
+                       + {2'd0, landing[0].valid} + {2'd0, landing[1].valid};
 
   // Take port A when the accumulate leaves it, else port B unless the clear needs it
   always_comb begin
@@ -423,7 +428,10 @@ module accumulator
       order_head <= '0;
       inflight[0] <= '0;
       inflight[1] <= '0;
+      landing[0] <= '0;
+      landing[1] <= '0;
     end else begin
+      landing <= inflight;
       inflight[0].valid <= readout_first;
       inflight[0].bank <= readout_pair[0];
       inflight[0].port_b <= readout_port_b[readout_pair[0]];
@@ -456,32 +464,35 @@ module accumulator
   // Queue the results in pair order
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
-      arriving[entry].valid = inflight[entry].valid;
-      arriving[entry].data = inflight[entry].port_b ? b_read_data[inflight[entry].bank]
-                                                    : a_read_data[inflight[entry].bank];
-      arriving[entry].sol = inflight[entry].sol;
-      arriving[entry].last = inflight[entry].last;
-      arriving[entry].slot = inflight[entry].slot;
+      arriving[entry].valid = landing[entry].valid;
+      arriving[entry].data = landing[entry].port_b ? port_b_data[landing[entry].bank]
+                                                   : port_a_data[landing[entry].bank];
+      arriving[entry].sol = landing[entry].sol;
+      arriving[entry].last = landing[entry].last;
+      arriving[entry].slot = landing[entry].slot;
+    end
+  end
+
+  // Build the queue both with and without a pop, so that res_ready only picks one
+  always_comb begin
+    for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+      result_stay[entry] = result[entry];
+      result_shift[entry] = (entry < RESULT_DEPTH - 1) ? result[entry + 1] : '0;
+    end
+    if (arriving[0].valid) begin
+      result_stay[INDEX_WIDTH'(result_count)] = arriving[0];
+      if (result_count != 3'd0) begin
+        result_shift[INDEX_WIDTH'(result_count - 3'd1)] = arriving[0];
+      end
+    end
+    if (arriving[1].valid) begin
+      result_stay[INDEX_WIDTH'(result_count + 3'd1)] = arriving[1];
+      result_shift[INDEX_WIDTH'(result_count)] = arriving[1];
     end
   end
 
   assign result_pop = result[0].valid && res_ready;
-  assign result_base = result_count - {2'd0, result_pop};
-
-  always_comb begin
-    for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
-      result_next[entry] = result[entry];
-      if (result_pop) begin
-        result_next[entry] = (entry < RESULT_DEPTH - 1) ? result[entry + 1] : '0;
-      end
-    end
-    if (arriving[0].valid) begin
-      result_next[2'(result_base)] = arriving[0];
-    end
-    if (arriving[1].valid) begin
-      result_next[2'(result_base + 3'd1)] = arriving[1];
-    end
-  end
+  assign result_arrivals = result_count + {2'd0, arriving[0].valid} + {2'd0, arriving[1].valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,9 +500,12 @@ module accumulator
         result[entry] <= '0;
       end
       result_count <= '0;
+    end else if (result_pop) begin
+      result <= result_shift;
+      result_count <= result_arrivals - 3'd1;
     end else begin
-      result <= result_next;
-      result_count <= result_base + {2'd0, arriving[0].valid} + {2'd0, arriving[1].valid};
+      result <= result_stay;
+      result_count <= result_arrivals;
     end
   end
 
