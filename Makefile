@@ -5,7 +5,7 @@ JOBS ?= 8
 SIGNOFF ?= signoff
 LEVELS := tdi_partition marapi_tdi
 
-.PHONY: all test function early cases check-cases lanes2 ci signoff clean
+.PHONY: all test function early cases check-cases lanes2 fourstate scan-shift own-checks ci signoff clean
 
 all: test
 
@@ -32,6 +32,20 @@ check-cases:
 lanes2:
 	scripts/run_lanes2.sh
 
+# Four-state simulation: no control output unknown after reset, and its bad case
+fourstate:
+	scripts/fourstate.sh
+	@if scripts/fourstate.sh --bad > build/fourstate_bad.log 2>&1; then \
+	  echo "fourstate: the bad case passed, so the check proves nothing"; exit 1; \
+	else grep -q "FOURSTATE FAIL" build/fourstate_bad.log && echo "fourstate: the bad case fails, as it must"; fi
+
+# Scan shift through every chain of the placed partition, and its bad case
+scan-shift: partition-place
+	scripts/scan_shift.sh tdi_partition
+	@if scripts/scan_shift.sh tdi_partition --bad > build/scan_shift_bad.log 2>&1; then \
+	  echo "scan-shift: the bad case passed, so the check proves nothing"; exit 1; \
+	else grep -q "SCANSHIFT FAIL" build/scan_shift_bad.log && echo "scan-shift: the bad case fails, as it must"; fi
+
 # Constraints and taps before routing, at both levels
 early: partition-place top-synth
 	$(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS) --early build/tdi_partition/3_place.odb \
@@ -39,9 +53,9 @@ early: partition-place top-synth
 	$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS) --early build/marapi_tdi/1_synth.v \
 	  --out build/signoff/marapi_tdi.early
 
-test: check-cases function lanes2
+test: check-cases function lanes2 fourstate
 
-ci: test ci-flow early
+ci: test ci-flow scan-shift early
 
 clean:
 	rm -rf build/*

@@ -36,6 +36,8 @@ module phase_generator
   logic [3:0][12:0]  build_offset;
   logic [3:0][11:0]  build_slope;
   logic [3:0]        build_step;
+  logic [12:0]       row_offset;
+  logic [11:0]       row_slope;
   logic [3:0]        build_row_enable;
   logic signed [23:0] running_shift;
   logic signed [23:0] slope_one;
@@ -64,8 +66,10 @@ module phase_generator
   end
 
   // Scale offset and slope to the partition origin
-  assign offset_scaled = {{3{build_offset[row][12]}}, build_offset[row], 8'd0};
-  assign slope_scaled = {{4{build_slope[row][11]}}, build_slope[row], 8'd0};
+  assign row_offset = build_offset[row];
+  assign row_slope = build_slope[row];
+  assign offset_scaled = {{3{row_offset[12]}}, row_offset, 8'd0};
+  assign slope_scaled = {{4{row_slope[11]}}, row_slope, 8'd0};
   always_comb begin
     case (part_id)
       2'd0: origin_term = -(slope_scaled <<< 1);
@@ -123,9 +127,9 @@ module phase_generator
         end
         BUILD_BASE: begin
           running_shift <= offset_scaled + origin_term;
-          slope_one <= {{12{build_slope[row][11]}}, build_slope[row]};
-          slope_three <= {{12{build_slope[row][11]}}, build_slope[row]}
-                       + {{11{build_slope[row][11]}}, build_slope[row], 1'b0};
+          slope_one <= {{12{row_slope[11]}}, row_slope};
+          slope_three <= {{12{row_slope[11]}}, row_slope}
+                       + {{11{row_slope[11]}}, row_slope, 1'b0};
           word <= '0;
           state <= BUILD_WORDS;
         end

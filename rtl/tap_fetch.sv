@@ -101,7 +101,9 @@ module tap_fetch
   logic            select_last;
   logic            select_take;
   logic [127:0]    phase_view;
-  phase_entry_t    lane_entry [LANES];
+  logic [15:0]     lane_entry [LANES];
+  logic [4:0]      start_shift;
+  logic [4:0]      end_shift;
   logic signed [9:0] tap_position [LANES];
   logic signed [9:0] base_position;
   logic signed [9:0] base_couple;
@@ -146,11 +148,13 @@ module tap_fetch
   // Start a pass on the oldest complete row
   assign reader_start = !reader_active && !phase_active && !reader_ahead && queue_count != 2'd0;
   assign start_token = queue_entry[0];
-  assign start_position = {{2{first_shift[start_token.row][4]}}, first_shift[start_token.row]} + 7'sd15;
+  assign start_shift = first_shift[start_token.row];
+  assign start_position = {{2{start_shift[4]}}, start_shift} + 7'sd15;
   assign start_couple = start_position[6] ? 7'd0 : 7'(start_position >>> 2);
 
   // End the pass at the couple holding the last tap of column 255
-  assign end_position = 9'd273 + {{4{last_shift[start_token.row][4]}}, last_shift[start_token.row]};
+  assign end_shift = last_shift[start_token.row];
+  assign end_position = 9'd273 + {{4{end_shift[4]}}, end_shift};
   assign end_couple = 7'(end_position >> 2);
 
   assign issue_couple = reader_start ? start_couple : reader_couple;
@@ -265,13 +269,11 @@ module tap_fetch
   // Find each lane's phase entry and tap position
   assign phase_view = {phase_buffer[2'(phase_read[1:0] + 2'd1)], phase_buffer[phase_read[1:0]]};
   assign base_position = {1'b0, select_base, 2'd0};
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_entry[lane] = phase_view[16*(32'(phase_column) + lane) +: 16];
-      tap_position[lane] = {1'b0, select_column} + 10'(lane)
-                         + {{5{lane_entry[lane].shift[4]}}, lane_entry[lane].shift} + 10'sd15;
-      window_offset[lane] = 4'(tap_position[lane] - base_position);
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_position
+    assign lane_entry[lane] = phase_view[16*(32'(phase_column) + lane) +: 16];
+    assign tap_position[lane] = {1'b0, select_column} + 10'(lane)
+                              + {{5{lane_entry[lane][9]}}, lane_entry[lane][9:5]} + 10'sd15;
+    assign window_offset[lane] = 4'(tap_position[lane] - base_position);
   end
 
   // Slide the window by one couple when the first tap moves past it
@@ -297,13 +299,13 @@ module tap_fetch
     for (int column = 0; column < 16; column++) begin
       window_column[column] = couple_buffer[3'(couple_read[2:0] + 3'(column / 4))][12*(column % 4) +: 12];
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < 4; tap++) begin
-        lane_taps[lane][tap] = window_column[4'(window_offset[lane] + 4'(tap))];
-      end
-      lane_phase[lane] = lane_entry[lane].phase;
-      lane_enable[lane] = lane_entry[lane].enable;
+  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_taps
+    for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+      assign lane_taps[lane][tap] = window_column[4'(window_offset[lane] + 4'(tap))];
     end
+    assign lane_phase[lane] = lane_entry[lane][4:0];
+    assign lane_enable[lane] = lane_entry[lane][11];
   end
   assign lane_valid = select_fire;
 
@@ -363,7 +365,7 @@ module tap_fetch
         group_index <= select_group;
         group_row <= select_row;
         group_line <= select_line;
-        group_step <= lane_entry[0].step;
+        group_step <= lane_entry[0][10];
         group_first <= select_group == 7'd0;
         group_last <= select_last;
       end
