@@ -11,11 +11,11 @@ all: test
 
 include flow/flow.mk
 
-# Function checks at both levels: lock, design rules, bench, mutants
+# Function checks at both levels: lock, design rules, bench, coverage, mutants
 function:
 	@for level in $(LEVELS); do \
 	  echo "== function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 

@@ -30,3 +30,10 @@ name = "tdi_partition"
 lef = "build/tdi_partition/abstract/tdi_partition.lef"
 gds = "build/tdi_partition/6_final.gds"
 lib = { slow = "build/tdi_partition/abstract/tdi_partition_slow.lib", typical = "build/tdi_partition/abstract/tdi_partition_typ.lib", fast = "build/tdi_partition/abstract/tdi_partition_fast.lib" }
+
+# Scan chains are stitched after placement; the RTL declares the scan ports only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the power grid and stitched by location after global placement"

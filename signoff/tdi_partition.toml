@@ -60,3 +60,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Scan chains are stitched after placement; the RTL declares the scan ports only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the power grid and stitched by location after global placement"

@@ -1,0 +1,51 @@
+# Flat timing across the hierarchy
+
+# Read the settings that flat_timing.sh passes
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set ::SIGNOFF_MODE $mode
+puts "flat: mode $mode, corner $corner"
+
+# Read the cell and SRAM views of the corner
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# Link the top with the partition's own netlist
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design marapi_tdi
+puts "flat: linked [llength [get_cells -hierarchical *]] instances"
+
+# Annotate both levels, each partition instance from the partition's own extraction
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance [get_cells u_partition_*] {
+  set name [get_full_name $instance]
+  read_spef -path $name $::env(FLAT_PART_SPEF)
+  puts "flat: annotated $name"
+}
+
+# Time the block against its own constraints
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_PERIOD)]} {
+  # A shorter period makes the check's failing case
+  create_clock -name clk -period $::env(FLAT_PERIOD) [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+}
+
+# Check that every net is annotated
+report_parasitic_annotation
+
+# Report the worst paths and the totals
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "flat: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT FAIL $mode $corner"
+  exit 1
+}
+puts "FLAT PASS $mode $corner"
+exit 0
