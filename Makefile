@@ -26,7 +26,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x floorplan_bad tests/cases build/cases && echo "cases match the model"
+	diff -r -x floorplan_bad -x fourstate_bad.patch tests/cases build/cases && echo "cases match the model"
 
 # Short run of the other resampler lane setting
 lanes2:
