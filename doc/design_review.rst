@@ -9,14 +9,15 @@ R1 to R14 come from that review and were fixed in the plan. A second review of t
 control, the drift generations and the metrology resets gave R15 to R20. Each of these held
 for the plan, and each is fixed by the rules of the marapi-tdi Specification and the
 Interface Specification. These cases were found by reading, before anything was run.
-Two more came from the RTL. R21 was found by reading the first three-lane accumulator
-before any bench run with three lanes, and R22 by the first testbench runs. No
+Three more came from the RTL. R21 was found by reading the first three-lane accumulator
+before any bench run with three lanes, R22 by the first testbench runs, and R23 by the
+first placement of the partition. No
 requirement was eased.
 
 The last column names the testbench run (workload, nodrift, extremes, backpressure400,
 backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
 run of the two-lane setting (lanes2, from ``make lanes2``), or the flow run that covers the
-case. Unless marked, the testbench runs use the product setting of three lanes.
+case. The marapi-tdi Verification describes each run. Unless marked, the testbench runs use the product setting of three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,8 @@ case. Unless marked, the testbench runs use the product setting of three lanes.
        the slots run out.
      - serious
      - The accumulator is banked by pair parity, and the lanes take neighbouring columns.
-       A line needs 512 output cycles.
+       A line of 512 beats then leaves in 513 to 516 cycles with the framer ready, well
+       within the 576-cycle line.
      - workload (eight lines or more, line_cycles, latency not growing), nodrift
    * - R3
      - Slots are never marked valid. After a core reset, rows 1 to 3 of the first line add
@@ -116,7 +118,8 @@ case. Unless marked, the testbench runs use the product setting of three lanes.
        as well, so the latency estimate was one cycle short.
      - minor
      - The estimate is 16 cycles with 4 in hand, and the specification lists the stations.
-       The workload run measures 16 cycles with three lanes and 15 with two.
+       The registered accumulator read (R23) added one station. The workload run measures
+       17 cycles with three lanes (commit d62d887) and 16 with two (``make lanes2``).
      - workload (output_latency_cycles)
    * - R12
      - The plan called 576 cycles the partition's work while also calling 64 of them
@@ -189,7 +192,7 @@ case. Unless marked, the testbench runs use the product setting of three lanes.
        half rate during every row, and a line needed about 660 output cycles against 576.
      - serious
      - The readout reads through whichever port of a bank is free, two pairs a cycle where
-       both banks allow, into a four-entry result queue. The slot clear keeps its
+       both banks allow, into a result queue of five entries (four with two lanes). The slot clear keeps its
        128-cycle bound by priority on port B.
      - workload at three lanes (line_cycles 576), lanes2 for the other setting
    * - R22
@@ -199,3 +202,15 @@ case. Unless marked, the testbench runs use the product setting of three lanes.
      - serious
      - Every clock gate is held open while its reset is asserted.
      - every testbench run
+   * - R23
+     - The accumulator's readout selects sat behind a 6.9 ns SRAM access and missed
+       placed setup by 0.70 ns.
+     - serious
+     - Every accumulator read port feeds a plain flop, and the readout selects work a
+       cycle later (commit d62d887). The accumulate path keeps its timing, because its
+       read-data register already existed and only lost its enable. The readout gains one
+       cycle (read-back at e10, ``res_valid`` at e11), and the result queue is five entries
+       deep with three lanes and four with two. ``res_ready`` only selects between two
+       prepared queue states (8 cell levels). The block latency is 17 cycles with three
+       lanes and 16 with two, within 20.
+     - partition placement (slow-corner setup), workload (output_latency_cycles), lanes2

@@ -133,6 +133,14 @@ at the block's registers. Inputs are driven by an ``sg13g2_buf_4``, and outputs 
      - 20 ns
      - 20 ns
 
+Output stream
+=============
+
+An output line is 512 beats, but ``out_valid`` can fall for a cycle inside a line where
+the block changes from one partition's columns to the next. With ``out_ready`` high, a
+line took 513 to 516 cycles in the testbench runs, and the output line period stays within
+the 576-cycle line. The framer must therefore accept gaps inside a line.
+
 Views
 =====
 

@@ -187,8 +187,10 @@ received no contribution reads 0. A beat transfers at a rising clk edge at which
 fall between beats of a line, so the framer must not rely on gap-free lines. Output lines
 leave in increasing line number, each whole, in column order.
 
-With the framer ready, a line takes 512 output cycles, and the line period at the output is
-at most 576 cycles. The output latency is counted from the rising edge at which the input
+With the framer ready, a line takes a few cycles more than its 512 beats, because
+``out_valid`` can fall for a cycle where the block changes from one partition's columns to
+the next (513 to 516 cycles were seen in the testbench runs). The line period at the output
+is at most 576 cycles. The output latency is counted from the rising edge at which the input
 register samples beat 511 of input line L+3 to the rising edge at which beat 0 of output L
 transfers. It is at most 20 cycles.
 
@@ -510,6 +512,8 @@ partition, except ``res_ready``.
      - in
      - 1
      - Result pair taken at this edge if ``res_valid`` is high. Not registered inside.
+       It only selects between two queue states that the partition prepares in advance
+       (8 cell levels).
    * - ``res_sol``
      - out
      - 1

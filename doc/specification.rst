@@ -21,7 +21,8 @@ columns 256p to 256p+255 and five SRAM macros, so the block holds twenty macros.
 
 The ports, registers, packet formats and every ordering rule that you can observe at the
 pins are given in the Interface Specification, and what the chip integrator needs is
-collected in the Integration Notes. This document describes the function, the
+collected in the Integration Notes. What has been verified, and how, is given in the
+marapi-tdi Verification. This document describes the function, the
 architecture that implements it and the physical plan.
 
 Function
@@ -322,6 +323,11 @@ issued on port A at pipeline edge e6 (see section Output path and latency), its 
 registered at e7, and the sum is written back on port B at e8, two cycles after the read.
 A readout read takes only pairs whose write-back has happened.
 
+Every read port of both banks feeds a plain flop, with no select or enable in front. The
+512x32 macro gives its data 6.9 ns after the clock at the slow corner, which leaves no
+room for logic before the flop. The readout picks its bank and port from these flops one
+cycle later.
+
 .. list-table:: Accumulator port priorities
    :header-rows: 1
    :widths: 14 26 60
@@ -340,7 +346,7 @@ A readout read takes only pairs whose write-back has happened.
 With two lanes one pair is made every cycle. Each bank does its accumulate read and its
 write-back in the same cycles, every other cycle, and the other bank is free in those
 cycles. The readout reads one pair a cycle through port A only, alternating banks, into a
-result queue of three entries. When it falls out of step with the lanes (after a stall of
+result queue of four entries. When it falls out of step with the lanes (after a stall of
 ``res_ready``) it loses one cycle and then runs in step again.
 
 With three lanes the lanes produce three columns a cycle. A pair assembler holds the third
@@ -370,8 +376,8 @@ three accumulate reads and three write-backs in four cycles during a pass, in th
 
 Port A alone would leave the readout one pair in two cycles during every row. The readout
 therefore reads through whichever port of a bank is free and can read two pairs in one
-cycle, one per bank. A result queue of four entries smooths this to one pair a cycle at
-``res_``, so the readout keeps the 512-cycle output line during a pass. Between rows both
+cycle, one per bank. A result queue of five entries smooths this to one pair a cycle at
+``res_``, so the readout keeps up with the output during a pass. Between rows both
 ports are free for it.
 
 The RTL asserts that no word is read on one port and written on the other in the same
@@ -401,8 +407,8 @@ With a 64-cycle gap after row 3, partition 0's cut-through readout reads 128 pai
 cycles. With lines back to back (row 0 of line n straight after row 3 of line n-1) the
 bound leaves no slack, because port B of each bank carries 64 write-backs and 64 clear
 words in 128 cycles. While the clear runs, port B then has no cycle for the readout, and
-partition 0's cut-through reads 128 pairs in 167 cycles. That adds about 39 cycles to a
-512-cycle output line, which still fits the 576-cycle line.
+partition 0's cut-through reads 128 pairs in 167 cycles. That stretches the output line
+by about 39 cycles, which still fits the 576-cycle line.
 
 The first contribution that can reach slot n+1 comes from row 0 of line n with step_0 = 1.
 Its beat 127 is taken by the partition no earlier than cycle t0+127, and its first
@@ -531,7 +537,8 @@ Each partition keeps one slot per output line modulo 8, with these states.
 
 Pairs of the completing slot may be read out as soon as row 3 of line L+3 has written them
 (cut-through). The readout sits behind the result queue, so no combinational path runs from
-``res_ready`` to the SRAMs. The exact rule for which output lines leave after a reset, a
+``res_ready`` to the SRAMs. The queue prepares its next state both with and without a pop,
+and ``res_ready`` only selects between the two (8 cell levels). The exact rule for which output lines leave after a reset, a
 cut line or an overflow is given in the Interface Specification, section Output lines. It
 follows from the states above: after a core reset the first output that can leave is P+2 (P
 the first line), a cut line m loses outputs m-3 to m+2, and an overflow loses exactly one
@@ -568,16 +575,23 @@ Output path and latency
 Every partition writes its row-3 sums into their slot and never waits on ``res_ready``. The
 merger takes partition 0's row-3 sums by cut-through while it can, so the first beat of a
 line leaves early, and otherwise reads the stored slot. Partitions 1 to 3 follow in turn,
-in column order, and a line needs 512 output cycles. If the framer holds ``out_ready`` low,
-the slots hold the sums, and the ingress never waits.
+in column order. A line is 512 beats, and with the framer ready it takes a few cycles more
+(513 to 516 in the testbench runs). The merger turns to the next partition in the cycle
+after it takes pair 127, and every result station moves a word each cycle, so the bubbles
+come from the next partition's readout, which has stalled behind its full stations and
+restarts only when the merger turns to it, and whose first reads come late when a
+resampling pass holds the accumulator ports. The output line period stays within the
+576-cycle line. If the framer holds ``out_ready`` low, the slots hold the sums, and the
+ingress never waits.
 
 The latency goal is 20 cycles from the edge t that samples the last row-3 beat of input
 line L+3 to the edge at which the framer takes the first beat of output L, with the framer
 ready. The first beat carries columns 0 and 1 of partition 0. The top's share of its path
 is 4 cycles (ingress station, partition port register, merge station and output register).
-The partition pipeline's edges e0 to e10 count from the edge at which the partition
+The partition pipeline's edges e0 to e11 count from the edge at which the partition
 registers the beat at its input. The estimate was 16 cycles with 4 in hand, and every
-station added on this path must be paid for from the margin.
+station added on this path must be paid for from the margin. The flop behind the
+accumulator's read ports (commit d62d887) has taken one of those cycles.
 
 .. list-table:: Latency of the first beat
    :header-rows: 1
@@ -616,27 +630,30 @@ station added on this path must be paid for from the margin.
    * - write-back
      - e8
      - 10
-   * - read-back of the pair
+   * - readout read of the pair
      - e9
      - 11
-   * - partition result register (``res_valid``)
-     - e10 = u
+   * - read-back registered behind the SRAM
+     - e10
      - 12
+   * - result queue (``res_valid``)
+     - e11 = u
+     - 13
    * - merge station
      - u+1
-     - 13
+     - 14
    * - output register (``out_valid``)
      - u+2
-     - 14
+     - 15
    * - edge at which the framer takes the beat
      - u+3
-     - 15
+     - 16
 
-With two lanes the partition share is exactly these 10 cycles, and the total is 15. With
-three lanes ``res_valid`` comes 11 to 12 cycles after e0 when row 3 is followed by a
-64-cycle gap, for a total of 16 to 17. With lines back to back, where the slot clear leaves port B
-no slack (section Slot clear on open), it comes 13 to 14 cycles after e0, for a total of
-18 to 19. Both stay within the goal.
+With two lanes the partition share is exactly these 11 cycles, and the total is 16. With
+three lanes ``res_valid`` comes 12 to 13 cycles after e0 when row 3 is followed by a
+64-cycle gap, for a total of 17 to 18. With lines back to back, where the slot clear leaves
+port B no slack (section Slot clear on open), it comes 14 to 15 cycles after e0, for a
+total of 19 to 20, which reaches the goal with no cycle in hand.
 
 The bench measures the largest latency of the sustained workload as
 ``output_latency_cycles`` and the longest line period at the output as ``line_cycles``.
@@ -649,18 +666,16 @@ The bench measures the largest latency of the sustained workload as
      - ``line_cycles``
      - ``output_latency_cycles``
    * - three lanes (product)
-     - 228bbbe
+     - d62d887
+     - 576
+     - 17
+   * - two lanes (``make lanes2``)
+     - 574abde
      - 576
      - 16
-   * - two lanes
-     - 8a34b93
-     - 576
-     - 15
 
-The goals are 576 and 20. The two-lane figures come from the run at commit 8a34b93, when two
-lanes were still the default and before the readout change. The workload run leaves its 64
-spare cycles after row 3, so the 18 to 19 cycles with lines back to back are counted, not
-measured.
+The goals are 576 and 20. The workload run leaves its 64 spare cycles after row 3, so the
+19 to 20 cycles with lines back to back are counted, not measured.
 
 Floorplan
 =========
