@@ -45,6 +45,14 @@ set_max_delay -ignore_clock_latency 8.474 -from [get_clocks met_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks met_clk]
 set_false_path -hold -from [get_clocks met_clk] -to [get_clocks clk]
 
+# Each reset pin also asserts the other domain's resets asynchronously, and their release is
+# synchronized there. The pin's input budget, counted from its own clock's register arrival,
+# is spent outside, so bound the crossing to one period of the receiving clock after it.
+set core_reset_budget [expr {$mode eq "shift" ? 20.0 : 3.8}]
+set met_reset_budget [expr {$mode eq "shift" ? 20.0 : 10.0}]
+set_max_delay -ignore_clock_latency [expr {$core_reset_budget + $met_period}] -from [get_ports rst_n] -to [get_clocks met_clk]
+set_max_delay -ignore_clock_latency [expr {$met_reset_budget + $clk_period}] -from [get_ports met_rst_n] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -60,10 +68,29 @@ if {$mode eq "func"} {
   # Hold the chains in shift with the clock gates open and the reset synchronizers bypassed
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} elseif {![info exists ::env(TDI_TIMING_VIEW)]} {
+  # Leave the test controls free in the flow, so that repair sees both the functional and
+  # the scan data paths. Both are constant in each sign-off mode, so their own paths are
+  # never timed there: drop them here too, or they reach the metrology flip-flops through
+  # the crossing bound.
+  set_false_path -from [get_ports {scan_en test_mode}]
+
+  # rst_n reaches the partitions directly only through the test-mode bypass of the core
+  # reset synchronizer, which works at the shift period (50 ns): give it five core periods.
+  set_multicycle_path -setup 5 -from [get_ports rst_n] -to [get_pins u_partition_*/rst_n]
+  set_multicycle_path -hold 4 -from [get_ports rst_n] -to [get_pins u_partition_*/rst_n]
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written with the clock ports driven ideally, because
+# write_timing_model counts a clock's driving cell into every arc.
+if {[info exists ::env(TDI_TIMING_VIEW)]} {
+  set clock_ports [get_ports {clk met_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not -exact \
+    [lsearch -all -inline -not -exact [all_inputs] [lindex $clock_ports 0]] [lindex $clock_ports 1]]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets

@@ -41,10 +41,21 @@ if {$mode eq "func"} {
   # Hold the chains in shift with the clock gates open and the reset synchronizers bypassed
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} elseif {![info exists ::env(TDI_TIMING_VIEW)]} {
+  # Give the flow's paths from scan_en and the static test_mode five core periods, as the
+  # shift clock (50 ns) does
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written with the clock port driven ideally, because
+# write_timing_model counts the clock's driving cell into every arc.
+if {[info exists ::env(TDI_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets

@@ -20,7 +20,8 @@ PARTITION_BUILD = $(FLOW_BUILD)/tdi_partition
 TOP_BUILD = $(FLOW_BUILD)/marapi_tdi
 PARTITION_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marapi_tdi/base
-export PARTITION_RESULTS
+PARTITION_VIEWS = $(PARTITION_BUILD)/abstract
+export PARTITION_RESULTS PARTITION_VIEWS
 
 FLOW_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 
@@ -37,12 +38,33 @@ hash_inputs = mkdir -p $(dir $(1)) && \
 .PHONY: flow-force
 flow-force:
 
+# Repair setup after placement and keep the result as the placed database: $(1) build
+# folder, $(2) block, $(3) results folder
+place_repair = rm -f $(3)/3_6_place_repair_timing.odb && \
+  $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/place_repair.tcl \
+    RUN_LOG_NAME_STEM=3_6_place_repair_timing > $(1)/place_repair.log 2>&1 && \
+  { grep -E '^(worst slack|tns)' $(1)/place_repair.log || true; } && \
+  cp $(3)/3_6_place_repair_timing.odb $(3)/3_place.odb
+
+# Link the final database, GDS and netlist beside the stages
+link_final = ln -sf $(2)/6_final.odb $(1)/6_final.odb && ln -sf $(2)/6_final.gds $(1)/6_final.gds && \
+  ln -sf $(2)/1_2_yosys.v $(1)/1_synth.v
+
+# Write one corner's timing view and the abstract: $(1) build folder, $(2) block,
+# $(3) source stage, $(4) view folder, $(5) corner
+write_view = rm -f $(4)/$(2)_$(5).lib && \
+  $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+    RUN_LOG_NAME_STEM=view_$(5) CORNERS=$(5) VIEW_SOURCE=$(3) VIEW_DIR=$(4) > $(1)/view_$(5).log 2>&1 && \
+  test -s $(4)/$(2)_$(5).lib
+
 # Partition stages
 PARTITION_SYNTH_INPUTS = $(TDI_PARTITION_RTL) $(PROJECT_ROOT)/constraints/tdi_partition.sdc \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk
 PARTITION_FLOORPLAN_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/tdi_partition/*.tcl) \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 PARTITION_PLACE_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
+PARTITION_CTS_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/clock.tcl $(PROJECT_ROOT)/flow/tdi_partition/config.mk
+PARTITION_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 
 $(PARTITION_BUILD)/hash/synth: flow-force
 	@$(call hash_inputs,$@,$(PARTITION_SYNTH_INPUTS))
@@ -50,6 +72,10 @@ $(PARTITION_BUILD)/hash/floorplan: flow-force
 	@$(call hash_inputs,$@,$(PARTITION_FLOORPLAN_INPUTS))
 $(PARTITION_BUILD)/hash/place: flow-force
 	@$(call hash_inputs,$@,$(PARTITION_PLACE_INPUTS))
+$(PARTITION_BUILD)/hash/cts: flow-force
+	@$(call hash_inputs,$@,$(PARTITION_CTS_INPUTS))
+$(PARTITION_BUILD)/hash/route: flow-force
+	@$(call hash_inputs,$@,$(PARTITION_ROUTE_INPUTS))
 
 $(PARTITION_BUILD)/synth.done: $(PARTITION_BUILD)/hash/synth
 	@echo "flow: tdi_partition synthesis"
@@ -69,42 +95,72 @@ $(PARTITION_BUILD)/global_place.done: $(PARTITION_BUILD)/floorplan.done $(PARTIT
 
 $(PARTITION_BUILD)/place.done: $(PARTITION_BUILD)/global_place.done
 	@echo "flow: tdi_partition placement"
-	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
-	  do-3_6_place_repair_timing
-	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call place_repair,$(PARTITION_BUILD),tdi_partition,$(PARTITION_RESULTS))
 	ln -sf $(PARTITION_RESULTS)/3_place.odb $(PARTITION_BUILD)/3_place.odb
 	@touch $@
 
-# Write the partition's views one corner a session, so the fast view keeps its own delays
-$(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/place.done
-	@echo "flow: tdi_partition abstract"
-	$(call orfs,$(PARTITION_BUILD),tdi_partition) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(call orfs,$(PARTITION_BUILD),tdi_partition) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	sed -i 's/^library *(\(tdi_partition\))/library (\1_slow)/' $(PARTITION_RESULTS)/tdi_partition_slow.lib
-	sed -i 's/^library *(\(tdi_partition\))/library (\1_fast)/' $(PARTITION_RESULTS)/tdi_partition_fast.lib
+$(PARTITION_BUILD)/cts.done: $(PARTITION_BUILD)/place.done $(PARTITION_BUILD)/hash/cts
+	@echo "flow: tdi_partition clock tree"
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-cts
 	@touch $@
 
-.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-abstract
+$(PARTITION_BUILD)/route.done: $(PARTITION_BUILD)/cts.done $(PARTITION_BUILD)/hash/route
+	@echo "flow: tdi_partition routing"
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-route
+	@touch $@
+
+$(PARTITION_BUILD)/final.done: $(PARTITION_BUILD)/route.done
+	@echo "flow: tdi_partition final database and GDS"
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-finish do-gds
+	$(call link_final,$(PARTITION_BUILD),$(PARTITION_RESULTS))
+	@touch $@
+
+# Write the partition's views one corner a session, so the fast view keeps its own delays
+PARTITION_VIEW_SOURCE ?= 6_final
+PARTITION_VIEW_STAGE = $(if $(filter 6_final,$(PARTITION_VIEW_SOURCE)),final,$(if $(filter 4_cts,$(PARTITION_VIEW_SOURCE)),cts,place))
+$(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).done
+	@echo "flow: tdi_partition abstract and timing views from $(PARTITION_VIEW_SOURCE)"
+	@mkdir -p $(PARTITION_VIEWS)
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),slow)
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),typ)
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),fast)
+	@touch $@
+
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts \
+  partition-route partition-final partition-abstract
 partition-synth: $(PARTITION_BUILD)/synth.done
 partition-floorplan: $(PARTITION_BUILD)/floorplan.done
 partition-global-place: $(PARTITION_BUILD)/global_place.done
 partition-place: $(PARTITION_BUILD)/place.done
+partition-cts: $(PARTITION_BUILD)/cts.done
+partition-route: $(PARTITION_BUILD)/route.done
+partition-final: $(PARTITION_BUILD)/final.done
 partition-abstract: $(PARTITION_BUILD)/abstract.done
 
 # Top stages
 TOP_SYNTH_INPUTS = $(TDI_TOP_RTL) $(PROJECT_ROOT)/constraints/marapi_tdi.sdc \
   $(PROJECT_ROOT)/flow/marapi_tdi/config.mk \
-  $(PARTITION_RESULTS)/tdi_partition.lef $(PARTITION_RESULTS)/tdi_partition_slow.lib
+  $(PARTITION_VIEWS)/tdi_partition.lef $(PARTITION_VIEWS)/tdi_partition_slow.lib
 TOP_FLOORPLAN_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/marapi_tdi/*.tcl) \
-  $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(FLOW_COMMON)
+  $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/pins_south.txt $(FLOW_COMMON)
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(FLOW_COMMON)
+TOP_CTS_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/clock.tcl $(PROJECT_ROOT)/flow/marapi_tdi/config.mk
+TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/antenna.tcl $(FLOW_COMMON)
 
-$(TOP_BUILD)/hash/synth: flow-force $(PARTITION_BUILD)/abstract.done
+# The top builds on the partition's views. Set PARTITION_VIEWS_READY=1 to take the views as they
+# stand while the partition is rebuilt.
+TOP_PARTITION_DEPENDENCY = $(if $(PARTITION_VIEWS_READY),,$(PARTITION_BUILD)/abstract.done)
+$(TOP_BUILD)/hash/synth: flow-force $(TOP_PARTITION_DEPENDENCY)
 	@$(call hash_inputs,$@,$(TOP_SYNTH_INPUTS))
 $(TOP_BUILD)/hash/floorplan: flow-force
 	@$(call hash_inputs,$@,$(TOP_FLOORPLAN_INPUTS))
 $(TOP_BUILD)/hash/place: flow-force
 	@$(call hash_inputs,$@,$(TOP_PLACE_INPUTS))
+$(TOP_BUILD)/hash/cts: flow-force
+	@$(call hash_inputs,$@,$(TOP_CTS_INPUTS))
+$(TOP_BUILD)/hash/route: flow-force
+	@$(call hash_inputs,$@,$(TOP_ROUTE_INPUTS))
 
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/hash/synth
 	@echo "flow: marapi_tdi synthesis"
@@ -119,15 +175,53 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TOP_BUILD)/hash/floorplan
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/hash/place
 	@echo "flow: marapi_tdi placement"
-	$(call orfs,$(TOP_BUILD),marapi_tdi) do-place do-3_6_place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call orfs,$(TOP_BUILD),marapi_tdi) do-place
+	$(call place_repair,$(TOP_BUILD),marapi_tdi,$(TOP_RESULTS))
 	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/3_place.odb
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TOP_BUILD)/hash/cts
+	@echo "flow: marapi_tdi clock tree"
+	$(call orfs,$(TOP_BUILD),marapi_tdi) do-cts
+	@touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/hash/route
+	@echo "flow: marapi_tdi routing"
+	$(call orfs,$(TOP_BUILD),marapi_tdi) do-route
+	@touch $@
+
+# The top's GDS takes in the partition's
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(PARTITION_BUILD)/final.done
+	@echo "flow: marapi_tdi final database and GDS"
+	$(call orfs,$(TOP_BUILD),marapi_tdi) do-finish do-gds
+	$(call link_final,$(TOP_BUILD),$(TOP_RESULTS))
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done
+top-cts: $(TOP_BUILD)/cts.done
+top-route: $(TOP_BUILD)/route.done
+top-final: $(TOP_BUILD)/final.done
+
+# Hand-off views of both levels
+VIEWS = $(FLOW_BUILD)/views
+.PHONY: views
+views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/final.done
+	@echo "flow: hand-off views in $(VIEWS)"
+	@mkdir -p $(VIEWS)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),slow)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),typ)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),fast)
+	cp $(PARTITION_VIEWS)/tdi_partition.lef $(PARTITION_VIEWS)/tdi_partition_*.lib $(VIEWS)/
+	for level in tdi_partition marapi_tdi; do \
+	  results=$(FLOW_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	  cp $$results/6_final.v $(VIEWS)/$$level.v && cp $$results/6_final.spef $(VIEWS)/$$level.spef && \
+	  cp $$results/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
+	done
+	cp $(PROJECT_ROOT)/constraints/tdi_partition.sdc $(PROJECT_ROOT)/constraints/marapi_tdi.sdc $(VIEWS)/
+	cp $(PROJECT_ROOT)/flow/marapi_tdi/pins_south.txt $(VIEWS)/marapi_tdi_pins_south.txt
 
 
 # Checks on a placed level: constraints in each mode, macros and supplies, then the

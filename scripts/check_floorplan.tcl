@@ -321,6 +321,33 @@ if {$level eq "marapi_tdi"} {
     }
   }
   pass "port order checked"
+
+  # Ports where the pin-order file puts them
+  set order_file [file join [file dirname $::env(CHECK_CONFIG)] pins_south.txt]
+  if {![file exists $order_file]} {
+    fail "no pin-order file $order_file"
+  } else {
+    set handle [open $order_file]
+    set listed 0
+    set moved 0
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      lassign $line name x
+      incr listed
+      if {![dict exists $ports $name] || abs([dict get $ports $name] - $x) > 0.01} {
+        incr moved
+        if {$moved <= 5} {
+          fail "port $name is not at $x um as the pin-order file lists it"
+        }
+      }
+    }
+    close $handle
+    if {$listed != [dict size $ports]} {
+      fail "the pin-order file lists $listed ports, the layout has [dict size $ports]"
+    } elseif {!$moved} {
+      pass "$listed ports where the pin-order file puts them"
+    }
+  }
 }
 
 # Scan flip-flops, clock gates and chains

@@ -70,3 +70,24 @@ proc instances_of {master_name} {
   }
   return $insts
 }
+
+# Centre of a port along the south edge, in um
+proc port_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Return the standard cells whose names start with one of the prefixes
+proc cells_of {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -1,7 +1,7 @@
 # Global routing resources
 
-# Reserve most of Metal2 and half of Metal3 for pin access, which keeps detailed routing short
+# Reserve part of each layer for pin access and detailed routing, by the level's settings
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}

@@ -9,9 +9,11 @@ export BLOCK_DIR = $(FLOW_DIR)/marapi_tdi
 export TDI_SDC = $(PROJECT_ROOT)/constraints/marapi_tdi.sdc
 
 # Partition views
-export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/tdi_partition.lef
-export ADDITIONAL_SLOW_LIBS = $(PARTITION_RESULTS)/tdi_partition_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PARTITION_RESULTS)/tdi_partition_fast.lib
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/tdi_partition.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/tdi_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/tdi_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/tdi_partition_typ.lib
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
@@ -32,13 +34,17 @@ export REMOVE_ABC_BUFFERS = 1
 # Four partitions in a row along the north, the top logic in the strip below them.
 export DIE_AREA = 0 0 4790.40 1901.34
 export CORE_AREA = 10.08 11.34 4780.32 1890.0
+export PARTITION_CHANNEL = 40.32
+export PIN_ORDER = $(BLOCK_DIR)/pins_south.txt
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros_fixed.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/registers.tcl
 export MACRO_PLACE_HALO = 6 6
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/routing.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -48,16 +54,22 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/stitch.tcl
 export SCAN_CHAIN_PORTS = 16 17 18 19
 export SCAN_CHAIN_CLOCKS = clk clk clk met_clk
-export HOLD_SLACK_MARGIN = 0.05
+export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/connect.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
 
-# Routing and finishing
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -21,7 +21,7 @@ foreach index {0 1 2 3} {
   }
   lappend partitions $inst
 }
-set channel 40.32
+set channel $::env(PARTITION_CHANNEL)
 set width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
 set height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
 set row_length [expr {4 * $width + 3 * $channel}]
@@ -54,53 +54,36 @@ if {$top < $core_y2} {
 set strip [expr {$y - $halo - $core_y1}]
 puts [format "floorplan: top strip %.1f um high" $strip]
 
-# Place the ports on the south edge
-# The framer's output comes first, at the west beside the output merger. Each pair of
-# ingress lanes lies under the partition that owns it, with the chains of that partition
-# after it. The ingress controls and the clock are at the middle, the metrology port at
-# the east end beside the drift unit and packet parser.
-set pitch 4.80
-set group_gap 19.2
-proc lane_ports {lane} {
-  set names {}
-  for {set bit 0} {$bit < 12} {incr bit} {
-    lappend names "in_data\[[expr {12 * $lane + $bit}]\]"
-  }
-  return $names
+# Place the ports on the south edge from the pin-order file
+# The order is written by pin_order.tcl from the outlines. Check that it is current, so the
+# hand-off and the layout carry the same order.
+set order_file $::env(PIN_ORDER)
+set fresh [file join [file dirname $order_file] .pins_south.check]
+exec tclsh [file join $::env(BLOCK_DIR) pin_order.tcl] $fresh
+set handle [open $fresh]
+set expected [read $handle]
+close $handle
+file delete $fresh
+set handle [open $order_file]
+set order [read $handle]
+close $handle
+if {$order ne $expected} {
+  error "floorplan: $order_file is not what pin_order.tcl writes now; rerun it"
 }
-proc chain_ports {partition} {
-  set names {}
-  for {set bit 0} {$bit < 4} {incr bit} {
-    set chain [expr {4 * $partition + $bit}]
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+set placed 0
+foreach line [split $order "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name x layer
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: port $name of the pin order is not in the netlist"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.30 1.00} -force_to_die_boundary
+  foreach pin [[$block findBTerm $name] getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+  incr placed
 }
-
-set x [snap [expr {[lindex $spans 0 0] + $group_gap}] 0.0 $site_width]
-set x [place_south_row [concat [ports_matching out_*] [ports_matching sts_*]] $x $pitch]
-foreach partition {0 1 2 3} {
-  lassign [lindex $spans $partition] west east
-  set names [concat [lane_ports [expr {2 * $partition}]] [lane_ports [expr {2 * $partition + 1}]] \
-    [chain_ports $partition]]
-  if {$partition == 0} {
-    set start [expr {$x + $group_gap}]
-  } elseif {$partition == 2} {
-    set start [expr {$middle_end + $group_gap}]
-  } else {
-    set start [expr {($west + $east - [row_width $names $pitch]) / 2.0}]
-  }
-  set x [place_south_row $names [snap $start 0.0 $site_width] $pitch]
-  if {$partition == 1} {
-    set middle [snap [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}] 0.0 $site_width]
-    set controls [list in_valid in_sol]
-    set x [place_south_row $controls [snap [expr {$middle - [row_width $controls $pitch]}] 0.0 $site_width] $pitch]
-    set x [place_south_row [list clk rst_n test_mode scan_en] $x $pitch]
-    set middle_end [place_south_row [chain_ports 4] [expr {$x + $group_gap}] $pitch]
-  }
-}
-set metrology [concat [list met_clk met_rst_n met_valid met_ready] [ports_matching met_data*]]
-place_south_row $metrology [snap [expr {$core_x2 - $group_gap - [row_width $metrology $pitch]}] 0.0 $site_width] $pitch
+puts "floorplan: $placed ports placed from $order_file"
 
 # Check that no port was left out
 foreach bterm [$block getBTerms] {

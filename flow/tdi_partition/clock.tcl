@@ -4,7 +4,16 @@
 # the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TDI_SDC)
+estimate_parasitics -placement
 
-# Repair setup and hold against the budgets, then legalize
+# Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
+global_connect
+
+# Report the slack that routing starts from
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min

@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/gds/$(m).gds)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -38,6 +39,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros_fixed.tcl
 export MACRO_PLACE_HALO = 12 12
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/routing.tcl
+# Metal2 and Metal3 at 0.65 and 0.5 left the west mouth of the accumulator channel with no
+# horizontal capacity, and global routing did not converge.
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4-Metal5 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -47,16 +51,21 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/stitch.tcl
 export SCAN_CHAIN_PORTS = 0 1 2 3
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
-export HOLD_SLACK_MARGIN = 0.05
+export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/connect.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
 
-# Routing and finishing
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
