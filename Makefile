@@ -53,6 +53,26 @@ early: partition-place top-synth
 	$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS) --early build/marapi_tdi/1_synth.v \
 	  --out build/signoff/marapi_tdi.early
 
+# Sign-off of every level from a clean checkout: the flow to GDS with the partition's
+# closure ECO, the sign-off command at each level, and the project's own checks.
+# Every step runs; the target fails at the end if any of them failed.
+signoff:
+	@failed=""; \
+	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
+	step partition-flow $(MAKE) partition-eco; \
+	step partition-signoff $(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS); \
+	step top-flow $(MAKE) top-final; \
+	step top-signoff $(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS); \
+	step views $(MAKE) views; \
+	step flat-timing scripts/flat_timing.sh; \
+	step partition-current scripts/current_density.sh tdi_partition; \
+	step top-current scripts/current_density.sh marapi_tdi; \
+	step interface-skew scripts/interface_skew.sh; \
+	step top-scan-shift scripts/scan_shift.sh marapi_tdi; \
+	step fourstate $(MAKE) fourstate; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
 test: check-cases function lanes2 fourstate
 
 ci: test ci-flow scan-shift early
