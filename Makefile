@@ -58,7 +58,7 @@ early: partition-place top-synth
 # Every step runs; the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
-	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
+	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	step partition-flow $(MAKE) partition-eco; \
 	step partition-signoff $(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS); \
 	step top-flow $(MAKE) top-final; \
