@@ -100,6 +100,6 @@ module async_fifo (
   end
 
   // Check that the writer never overruns
-  assert property (@(posedge wr_clk) (!wr_en || (wr_level < 4'd8)));
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) (!wr_en || (wr_level < 4'd8)));
 
 endmodule
