@@ -74,11 +74,6 @@ if {$mode eq "func"} {
   # never timed there: drop them here too, or they reach the metrology flip-flops through
   # the crossing bound.
   set_false_path -from [get_ports {scan_en test_mode}]
-
-  # rst_n reaches the partitions directly only through the test-mode bypass of the core
-  # reset synchronizer, which works at the shift period (50 ns): give it five core periods.
-  set_multicycle_path -setup 5 -from [get_ports rst_n] -to [get_pins u_partition_*/rst_n]
-  set_multicycle_path -hold 4 -from [get_ports rst_n] -to [get_pins u_partition_*/rst_n]
 }
 
 # Drivers and loads

@@ -236,9 +236,13 @@ module marapi_tdi (
   );
 
   // Place the partitions, west to east
+  // Each partition synchronizes the reset pin itself. Taking the pin rather than the core
+  // reset lets every partition see the pin's falling edge, also in a simulation that starts
+  // with the core reset already low; the beat pipeline of two stations keeps the first
+  // accepted beat behind the partitions' release.
   tdi_partition u_partition_0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .part_id      (2'd0),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -267,7 +271,7 @@ module marapi_tdi (
 
   tdi_partition u_partition_1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .part_id      (2'd1),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -296,7 +300,7 @@ module marapi_tdi (
 
   tdi_partition u_partition_2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .part_id      (2'd2),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -325,7 +329,7 @@ module marapi_tdi (
 
   tdi_partition u_partition_3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .part_id      (2'd3),
     .test_mode    (test_mode),
     .scan_en      (scan_en),

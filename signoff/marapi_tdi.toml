@@ -37,3 +37,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and stitched by location after global placement"
+
+# Metrology crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_met_receiver.u_fifo.rd_binary[3]", "u_met_receiver.u_fifo.rd_gray", "u_met_receiver.u_fifo.wr_binary[3]", "u_met_receiver.u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer; synthesis shares the top pointer bit between the binary and the Gray count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_met_receiver.read_alive"]
+reason = "the read side's release, confirmed to the write side through a two-flop synchronizer before met_ready may rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_met_receiver.u_fifo.storage"]
+to = ["u_met_receiver.u_fifo.rd_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_met_receiver.u_write_reset.stage1", "u_met_receiver.u_write_reset.stage2"]
+reason = "the core reset asserts the FIFO's write side asynchronously, released by its own met_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["met_rst_n"]
+to = ["u_met_receiver.u_read_reset.stage1", "u_met_receiver.u_read_reset.stage2"]
+reason = "the metrology reset asserts the FIFO's read side asynchronously, released by its own clk synchronizer"
+
+# The metrology words carry their fields in the low bits and the header mark in bit 31.
+[[allow]]
+what = "unread_input"
+names = ["met_data[16]", "met_data[17]", "met_data[18]", "met_data[19]", "met_data[20]", "met_data[21]", "met_data[22]", "met_data[23]", "met_data[24]", "met_data[25]", "met_data[26]", "met_data[27]"]
+reason = "bits 27 to 16 of a metrology word are unused in every packet format (header bits 27:12 and payload bits 30:16 are ignored)"

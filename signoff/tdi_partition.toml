@@ -67,3 +67,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and stitched by location after global placement"
+
+# The configuration bus carries 16 data bits to every partition register; ROW_ENABLE
+# takes the low four, and the others are reserved for the partition's later registers.
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[4]", "cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "ROW_ENABLE is four bits wide; the upper data bits of a partition register write are reserved"
