@@ -724,6 +724,20 @@ up to the site width (0.48 um) and H to the track pitch (0.42 um). Its core is i
 the core. The outline is fixed at RTL freeze, when the synthesized cell count replaces the
 estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 350b753. At that point the partition synthesizes to 25,687
+standard cells of 324,748 um\ :sup:`2` (the flow's synthesis, three lanes), against the
+estimate's 16,000 cells of 400,000 um\ :sup:`2`: the cells are more and smaller than
+assumed. Cells and macros then take 911,762 um\ :sup:`2`, which is 50.2% of the core of
+the outline above (1,129.92 x 1,606.50 um, 1,815,217 um\ :sup:`2`) before placement.
+Scan replacement, repair and the clock tree bring this to 53.4% after placement and 56%
+after routing, so the outline is kept: **partition 1,150.08 x 1,630.44 um, die
+4,790.40 x 1,901.34 um**, with channels of 40.32 um. The top synthesizes to 5,936 cells of
+its own besides the four partitions. A later change of function is made as an ECO on the
+frozen design's database, with its RTL change as a patch.
+
 Macro placement
 ---------------
 

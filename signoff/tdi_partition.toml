@@ -74,3 +74,8 @@ reason = "scan flops are swapped in before the power grid and stitched by locati
 what = "unread_input"
 names = ["cfg_data[4]", "cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "ROW_ENABLE is four bits wide; the upper data bits of a partition register write are reserved"
+
+# The kit's extra DRC rules run on one core each and took over 40 minutes on the partition;
+# above 10,000 cells a release leaves them out, so the working runs do too.
+[decks]
+extra_rules = false
