@@ -11,7 +11,9 @@ FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 TDI_RTL_FILES ?= $(PROJECT_ROOT)/rtl/tdi_pkg.sv \
   $(filter-out %/tdi_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-TDI_PARTITION_RTL ?= $(TDI_RTL_FILES)
+# The partition is synthesized from its own file list, so that a change at the top
+# leaves the partition's stages as they are
+TDI_PARTITION_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/tdi_partition.json'))['files']))"))
 # The top reads the partition as its hardened view, not its RTL
 TDI_TOP_RTL ?= $(filter-out %/tdi_partition.sv,$(TDI_RTL_FILES))
 export TDI_PARTITION_RTL TDI_TOP_RTL
@@ -58,9 +60,10 @@ write_view = rm -f $(4)/$(2)_$(5).lib && \
   test -s $(4)/$(2)_$(5).lib
 
 # Partition stages
+PARTITION_ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco.tcl eco_extract.tcl eco_timing.tcl)
 PARTITION_SYNTH_INPUTS = $(TDI_PARTITION_RTL) $(PROJECT_ROOT)/constraints/tdi_partition.sdc \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk
-PARTITION_FLOORPLAN_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/tdi_partition/*.tcl) \
+PARTITION_FLOORPLAN_INPUTS = $(filter-out $(PARTITION_ECO_SCRIPTS),$(wildcard $(PROJECT_ROOT)/flow/tdi_partition/*.tcl)) \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 PARTITION_PLACE_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 PARTITION_CTS_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/clock.tcl $(PROJECT_ROOT)/flow/tdi_partition/config.mk
@@ -127,8 +130,36 @@ $(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).don
 	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),fast)
 	@touch $@
 
+# Closure ECO on the routed partition
+# It starts from the routed database before fill and writes the flow variant eco beside
+# base, so the pre-ECO database stays in base as 6_final_pre_eco. The final links move to
+# the ECO's database and GDS.
+PARTITION_ECO_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/eco
+partition_eco_extract = $(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(2) \
+  ECO_DATABASE=$(1) ECO_TAG=$(2) > $(PARTITION_BUILD)/eco_extract_$(2).log 2>&1 && \
+  grep '^eco: ' $(PARTITION_BUILD)/eco_extract_$(2).log
+
+$(PARTITION_BUILD)/eco.done: $(PARTITION_BUILD)/final.done $(PARTITION_ECO_SCRIPTS)
+	@echo "flow: tdi_partition closure ECO"
+	mkdir -p $(PARTITION_ECO_RESULTS)
+	cp $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_ECO_RESULTS)/
+	$(call partition_eco_extract,5_2_route.odb,routed)
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(PARTITION_BUILD)/eco.log 2>&1 || \
+	  { tail -20 $(PARTITION_BUILD)/eco.log; exit 1; }
+	@grep '^eco: ' $(PARTITION_BUILD)/eco.log
+	$(call partition_eco_extract,5_route.odb,eco)
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco do-finish do-gds > $(PARTITION_BUILD)/eco_final.log 2>&1 || \
+	  { tail -20 $(PARTITION_BUILD)/eco_final.log; exit 1; }
+	ln -sf $(PARTITION_RESULTS)/6_final.odb $(PARTITION_BUILD)/6_final_pre_eco.odb
+	ln -sf $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/6_final_pre_eco.gds
+	ln -sf $(PARTITION_ECO_RESULTS)/6_final.odb $(PARTITION_BUILD)/6_final.odb
+	ln -sf $(PARTITION_ECO_RESULTS)/6_final.gds $(PARTITION_BUILD)/6_final.gds
+	@touch $@
+
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts \
-  partition-route partition-final partition-abstract
+  partition-route partition-final partition-abstract partition-eco
 partition-synth: $(PARTITION_BUILD)/synth.done
 partition-floorplan: $(PARTITION_BUILD)/floorplan.done
 partition-global-place: $(PARTITION_BUILD)/global_place.done
@@ -137,6 +168,7 @@ partition-cts: $(PARTITION_BUILD)/cts.done
 partition-route: $(PARTITION_BUILD)/route.done
 partition-final: $(PARTITION_BUILD)/final.done
 partition-abstract: $(PARTITION_BUILD)/abstract.done
+partition-eco: $(PARTITION_BUILD)/eco.done
 
 # Top stages
 TOP_SYNTH_INPUTS = $(TDI_TOP_RTL) $(PROJECT_ROOT)/constraints/marapi_tdi.sdc \
