@@ -214,3 +214,13 @@ case. The marapi-tdi Verification describes each run. Unless marked, the testben
        prepared queue states (8 cell levels). The block latency is 17 cycles with three
        lanes and 16 with two, within 20.
      - partition placement (slow-corner setup), workload (output_latency_cycles), lanes2
+   * - R24
+     - At the top's gate-level runs from random starts the partitions run as RTL. Fed by
+       the top's synchronized reset, a partition saw no falling reset edge when that reset
+       started low, so its own synchronizer kept a random value until the first clock edge
+       and its assertions fired there.
+     - minor
+     - Each partition takes the ``rst_n`` pin and synchronizes it itself (commit 350b753).
+       The beat pipeline of two stations keeps the first accepted beat, sampled at edge E,
+       behind the partitions' release.
+     - core_reset; twelve random starts of the RTL bench; gatesim at the top

@@ -432,8 +432,8 @@ partition, except ``res_ready``.
    * - ``rst_n``
      - in
      - 1
-     - The top's synchronized core reset. The port registers take it directly, and the
-       partition synchronizes it again for everything else (two flops, asynchronous
+     - The block's ``rst_n`` pin, unsynchronized. The port registers take it directly,
+       and the partition synchronizes it for everything else (two flops, asynchronous
        assertion, bypassed in ``test_mode``).
    * - ``part_id``
      - in

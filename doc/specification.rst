@@ -920,9 +920,11 @@ Resets
 ======
 
 There are two resets, ``rst_n`` and ``met_rst_n``, both active low. Each is asserted
-asynchronously and released through a two-flop synchronizer in its own domain. The
-partition synchronizes the top's core reset again. Its port registers take the partition's
-``rst_n`` port directly, and everything else in it takes the re-synchronized reset. Each
+asynchronously and released through a two-flop synchronizer in its own domain. Each
+partition receives the ``rst_n`` pin itself and synchronizes it with its own two flops, so
+every partition sees the pin's falling edge, also in a simulation that starts with the
+top's synchronized reset already low. Its port registers take the partition's ``rst_n``
+port directly, and everything else in it takes its synchronized reset. Each
 side of the metrology FIFO is reset asynchronously by either reset pin, so a short pulse on
 the other domain's reset is never missed, and is released by its own synchronizer.
 
@@ -958,8 +960,8 @@ synchronized reset releases. The ingress pin registers are reset straight from t
 take the synchronized core reset, which releases at E. A beat sampled at E is therefore
 judged by line logic that is already out of reset, and it is accepted and registered in
 the ingress station at E+1. A beat sampled at E-1 meets a station still in reset and is
-dropped. The partition's port registers, reset from its ``rst_n`` port, take the beat at
-E+2 and hold it while the partition's own synchronizer releases.
+dropped. The partitions' synchronizers release at E as well, and their port registers
+take the beat at E+2.
 
 The packet parser's packet state takes either reset (through the FIFO's read-side reset).
 Its outputs to the drift unit, the ``cfg_`` broadcast and the status clears take the core

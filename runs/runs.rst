@@ -1,0 +1,112 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS, TNS and hold are at the slow
+corner (hold: worst over the corners timed), in ns. "Flow" figures use OpenROAD's own
+parasitics (placement estimates before global routing, the flow's single extraction after
+routing); "sign-off" figures use ``signoff run``, which extracts each corner. Records of
+the runs that decided something are in the numbered files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level (commit)
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - partition (f1a2207)
+     - synthesis, both lane settings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,856 cells (2 lanes), 17,028 (3 lanes)
+     - 01
+   * - placement 1
+     - partition (228bbbe)
+     - placed, flow
+     - -0.70
+     - -28.4
+     - not repaired
+     - n/a
+     - n/a
+     - 49.1% utilization
+     - 02
+   * - placement 1
+     - top (228bbbe)
+     - placed, repair stopped (RSZ-0060)
+     - -2.92
+     - -51.65
+     - -4.48
+     - n/a
+     - n/a
+     - n/a
+     - 02
+   * - placement 2
+     - partition (d62d887)
+     - placed, flow
+     - +0.06
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 53.4% utilization
+     - 04
+   * - route 1
+     - partition (eb1da60)
+     - routed, filled, GDS, flow
+     - +0.24
+     - 0
+     - -0.14
+     - 0 (adjustments 0.3/0.3/0.15)
+     - 0 router markers, 0 antenna
+     - 1.022 mm2 cells, 56%
+     - 04
+   * - route 1
+     - top (ada0ed2)
+     - routed, GDS, flow, on the partition's views from its clock-tree database
+     - +0.40
+     - 0
+     - -0.01
+     - 0
+     - 0 router markers, 0 antenna
+     - 85% with the partitions
+     - 04
+   * - sign-off 1
+     - partition (eb1da60 RTL, ada0ed2 flow)
+     - every check but DRC's extra decks
+     - -0.191
+     - -1.250
+     - -0.106
+     - n/a
+     - main decks 0, 4 of 6 extra decks 0
+     - n/a
+     - 03
+   * - sign-off 1
+     - top (same, partition views from its routed database)
+     - every check up to lvs
+     - met
+     - 0
+     - met
+     - n/a
+     - not reached
+     - n/a
+     - 03
+   * - closure ECO 1
+     - partition (6bad4cd)
+     - routed ECO, GDS, flow with sign-off's extraction
+     - -0.878
+     - -8.601
+     - +0.048
+     - n/a
+     - 0 router markers, 0 antenna
+     - 1.023 mm2 cells, 56%
+     - 05
