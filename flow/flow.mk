@@ -60,7 +60,7 @@ write_view = rm -f $(4)/$(2)_$(5).lib && \
   test -s $(4)/$(2)_$(5).lib
 
 # Partition stages
-PARTITION_ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco.tcl eco_extract.tcl eco_timing.tcl)
+PARTITION_ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco.tcl eco_extract.tcl eco_resize.tcl eco_timing.tcl)
 PARTITION_SYNTH_INPUTS = $(TDI_PARTITION_RTL) $(PROJECT_ROOT)/constraints/tdi_partition.sdc \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk
 PARTITION_FLOORPLAN_INPUTS = $(filter-out $(PARTITION_ECO_SCRIPTS),$(wildcard $(PROJECT_ROOT)/flow/tdi_partition/*.tcl)) \
@@ -132,8 +132,9 @@ $(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).don
 
 # Closure ECO on the routed partition
 # It starts from the routed database before fill and writes the flow variant eco beside
-# base, so the pre-ECO database stays in base as 6_final_pre_eco. The final links move to
-# the ECO's database and GDS.
+# base, so the pre-ECO database stays in base as 6_final_pre_eco. After its route the ECO is
+# extracted again and, where setup still fails, sized once more before fill. The final links
+# move to the ECO's database and GDS.
 PARTITION_ECO_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/eco
 partition_eco_extract = $(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(2) \
@@ -149,6 +150,11 @@ $(PARTITION_BUILD)/eco.done: $(PARTITION_BUILD)/final.done $(PARTITION_ECO_SCRIP
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(PARTITION_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(PARTITION_BUILD)/eco.log; exit 1; }
 	@grep '^eco: ' $(PARTITION_BUILD)/eco.log
+	$(call partition_eco_extract,5_3_eco_route.odb,route)
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_eco_resize > $(PARTITION_BUILD)/eco_resize.log 2>&1 || \
+	  { tail -20 $(PARTITION_BUILD)/eco_resize.log; exit 1; }
+	@grep '^eco: ' $(PARTITION_BUILD)/eco_resize.log
 	$(call partition_eco_extract,5_route.odb,eco)
 	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco do-finish do-gds > $(PARTITION_BUILD)/eco_final.log 2>&1 || \
 	  { tail -20 $(PARTITION_BUILD)/eco_final.log; exit 1; }

@@ -19,13 +19,15 @@ puts "flat: linked [llength [get_cells -hierarchical *]] instances"
 
 # Annotate both levels, each partition instance from the partition's own extraction
 read_spef $::env(FLAT_TOP_SPEF)
-foreach instance [get_cells u_partition_*] {
+foreach instance [get_cells -filter "ref_name == tdi_partition" *] {
   set name [get_full_name $instance]
   read_spef -path $name $::env(FLAT_PART_SPEF)
   puts "flat: annotated $name"
 }
 
-# Time the block against its own constraints
+# Time the block against its own constraints, with the port budgets counted from the
+# propagated clock arrival as in sign-off
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_PERIOD)]} {

@@ -12,27 +12,12 @@ set block [ord::get_db_block]
 
 source $::env(BLOCK_DIR)/eco_timing.tcl
 
-# Record each net's pins and where their cells stand
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-
 # Put a new buffer between a net's driver and the given loads
-proc buffer_loads {block net iterms bterms name location} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_buffer_$name]
+proc buffer_loads {block net iterms bterms name location {master sg13g2_buf_2}} {
+  while {[$block findInst eco_buffer_$name] ne "NULL" || [$block findNet eco_net_$name] ne "NULL"} {
+    append name _1
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_buffer_$name]
   set load_net [odb::dbNet_create $block eco_net_$name]
   foreach iterm $iterms {
     $iterm disconnect
@@ -46,6 +31,7 @@ proc buffer_loads {block net iterms bterms name location} {
   [$buffer findITerm X] connect $load_net
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  return $load_net
 }
 
 proc find_iterm {block pin_name} {
@@ -83,6 +69,9 @@ proc mend_electrical {block report} {
     set net [$driver getNet]
     if {[$master isBlock]} {
       set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+      if {[llength $loads] == 1 && [string match eco_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+        continue
+      }
       set location [lrange [$driver getAvgXY] 1 2]
       buffer_loads $block $net $loads [$net getBTerms] [$net getId] $location
       puts "eco: buffered $name/[[$driver getMTerm] getName]"
@@ -93,7 +82,7 @@ proc mend_electrical {block report} {
     if {[regexp {^(.*)_(\d+)$} [$master getName] -> family drive]} {
       set bigger [[ord::get_db] findMaster ${family}_[expr {$drive * 2}]]
     }
-    if {$bigger ne "NULL"} {
+    if {$bigger ne "NULL" && [lsearch -glob $::env(DONT_USE_CELLS) [$bigger getName]] < 0} {
       $inst swapMaster $bigger
       puts "eco: resized $name to [$bigger getName]"
     } else {
@@ -109,10 +98,7 @@ proc mend_electrical {block report} {
 read_corners routed
 report_eco routed
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters $block]
 set pins_before [net_pins $block]
 
 source $::env(FASTROUTE_TCL)
@@ -129,69 +115,55 @@ foreach port [get_ports scan_out*] {
 }
 report_eco scan_out
 
-# Repair slew, capacitance and fanout with margin
-repair_design -slew_margin 20 -cap_margin 20
+# Give the stray register its own leaf buffer
+# Its clock comes straight from a branch buffer 550 um away, which is already the largest
+# size, so the pin's slew was 250 ps at the typical corner. A leaf buffer beside it gives the
+# slew of the other leaves and their depth.
+foreach cell [get_cells {u_accumulator.result\[16\]$_DFF_PN0_}] {
+  set inst [sta::sta_to_db_inst $cell]
+  set iterm [$inst findITerm CLK]
+  set clock_net [buffer_loads $block [$iterm getNet] [list $iterm] {} clock_[$inst getId] \
+    [$inst getLocation] sg13g2_buf_16]
+  $clock_net setSigType CLOCK
+  puts "eco: leaf buffer for [get_full_name $cell]/CLK"
+}
+set_propagated_clock [all_clocks]
+report_eco clock
+
+# Hold the SRAM outputs to the typical corner's capacitance limit
+# The flow times only slow and fast, and the SRAM views allow more there.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells *u_macro] -filter "direction == output"]
+report_eco sram
+
+# Repair slew and capacitance by sizing
+# repair_design would also buffer the antenna diodes' fanout, which sign-off does not count.
+# Its small fanout buffers read far worse once routed, so the drivers are sized up instead.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells sg13g2_buf_1]
+for {set round 1} {$round <= 2} {incr round} {
+  report_check_types -max_slew -max_capacitance -violators \
+    > $::env(REPORTS_DIR)/eco_electrical_$round.rpt
+  mend_electrical $block $::env(REPORTS_DIR)/eco_electrical_$round.rpt
+}
 report_eco design
 
-# Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# Repair setup with the margin that routing takes, sizing first, then hold
+# Routed setup has read up to 0.3 ns worse than the placement estimate of the new nets.
+repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100
+report_eco sizing
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100
 report_eco setup
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_eco hold
-mend_electrical $block $::env(REPORTS_DIR)/eco_hold.electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_hold.rpt
+mend_electrical $block $::env(REPORTS_DIR)/eco_electrical_hold.rpt
 report_eco mended
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [dict size $masters]}] added"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_changed $block $masters
 report_eco placed
 
-# Remove the wires of every net whose pins changed or moved
-set touched 0
-set pins_after [net_pins $block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr touched
-  }
-}
-puts "eco: wires removed from $touched nets"
+reroute_changed $block $pins_before eco
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# Route, then repair antennas and route again
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-report_design_area
-
-# Write the routed database
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Write the routed database before fill
+# The sizing pass after extraction fills it.
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_route.odb

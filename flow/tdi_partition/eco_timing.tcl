@@ -1,4 +1,4 @@
-# tdi_partition ECO parasitics and figures
+# tdi_partition ECO parasitics, figures and rerouting
 
 # Extract each corner as sign-off does
 # The rules are nominal. Sign-off takes the kit's via resistances and scales capacitance
@@ -33,4 +33,80 @@ proc report_eco {stage} {
   puts [format "eco: %-10s slew %d  capacitance %d  fanout %d" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
+}
+
+# Record each net's pins and where their cells stand
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize the new and resized cells only
+proc legalize_changed {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [dict size $masters]}] added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+}
+
+# Remove the wires of every net whose pins changed or moved, then route them
+# Antenna repair reroutes its nets, so it runs until the check passes or three rounds are spent.
+proc reroute_changed {block pins_before stage} {
+  set touched 0
+  set pins_after [net_pins $block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+  puts "eco: wires removed from $touched nets"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${stage}_congestion.rpt
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${stage}_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_${stage}_antennas.log
+  global_connect
 }
