@@ -47,7 +47,10 @@ scan-shift: partition-place
 	else grep -q "SCANSHIFT FAIL" build/scan_shift_bad.log && echo "scan-shift: the bad case fails, as it must"; fi
 
 # Constraints and taps before routing, at both levels
-early: partition-place top-synth
+# The top is synthesized here on the partition's views from its placement, so that CI
+# does not route the partition; make signoff writes them from the routed partition.
+early: partition-place
+	$(MAKE) top-synth PARTITION_VIEW_SOURCE=3_place
 	$(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS) --early build/tdi_partition/3_place.odb \
 	  --out build/signoff/tdi_partition.early
 	$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS) --early build/marapi_tdi/1_synth.v \
