@@ -110,3 +110,43 @@ the runs that decided something are in the numbered files beside this one.
      - 0 router markers, 0 antenna
      - 1.023 mm2 cells, 56%
      - 05
+   * - sign-off 2
+     - partition (eb1da60 RTL, 6bad4cd flow)
+     - whole run, verdict FAIL (slack, electrical, clocks open; record)
+     - -0.191
+     - -1.250
+     - -0.106
+     - n/a
+     - 0 (main decks)
+     - 0.435 mm2 cells
+     - 06
+   * - closure ECO 2
+     - partition (528708d)
+     - routed ECO, GDS, sign-off
+     - -0.019
+     - -0.019
+     - +0.046
+     - n/a
+     - 0 router markers, 0 antenna
+     - 1.023 mm2 design, 56%
+     - 06
+   * - sign-off 2
+     - top (350b753)
+     - every check but DRC's extra decks; slack met
+     - met
+     - 0
+     - met
+     - n/a
+     - extra decks unfinished
+     - n/a
+     - 06
+   * - flat timing 1
+     - both levels (partition before its ECO)
+     - both modes, slow and fast
+     - -0.317
+     - n/a
+     - -0.144
+     - n/a
+     - n/a
+     - n/a
+     - 06

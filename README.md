@@ -10,42 +10,47 @@ each with five SRAM macros (twenty in the block) and three resampler lanes.
 
 ![Routed top: four partitions with their SRAM columns, and the top logic strip along the south edge](runs/marapi_tdi.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have been through a
-whole `signoff run`; the misses are listed in `signoff/pending` and below.
+**The design is not signed off.** Both levels are routed to GDS and have been through
+`signoff run`; the misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the commit that adds this table unless a run is named. "Flow" figures
-come from OpenROAD's own extraction; sign-off figures from `signoff run`.
+Figures are from the runs recorded in `runs/` (named in the last column). "Flow" figures
+come from OpenROAD's own extraction, the others from `signoff run` or the bench.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV | top: setup and hold met in both modes at every corner; partition: setup -0.19 ns, hold -0.106 ns before the closure ECO | first sign-off runs (runs/03) |
+| core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow and fast corners | setup -0.019 ns at one endpoint, hold met at every corner, after the closure ECO | partition sign-off on the ECO database (runs/06) |
+| core clock, top | same | setup and hold met in both modes at every corner | top sign-off 2 (runs/06) |
+| flat timing | met across the hierarchy | -0.317 ns setup, -0.144 ns hold, all inside the partition before its ECO; every top and interface path met | `scripts/flat_timing.sh` (runs/06) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
-| output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run (`FIGURE output_latency_cycles`), `make lanes2` |
-| partition cells | at most 32,000 | 17,751 logic cells at the first synthesis; size check passed | runs/01, first sign-off run |
-| top cells | at most 28,000 | size check passed | first sign-off run |
-| partition utilization | 53% | 53.4% at placement, 56% routed | flow (check_floorplan, final report) |
-| outline | about 2.5:1, long side south | die 4,790.4 x 1,901.34 um (2.52:1); partition 1,150.08 x 1,630.44 um | floorplan |
+| output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
+| partition cells | at most 32,000 | 25,687 at the flow's synthesis | partition sign-off 2 (size) |
+| top cells | at most 28,000 | 5,936 besides the four partitions | top synthesis (runs/06) |
+| partition utilization | 53% | 53.4% placed, 56% routed | flow |
+| outline | about 2.5:1, long side south | die 4,790.40 x 1,901.34 um (2.52:1); partition 1,150.08 x 1,630.44 um | floorplan |
 | channels between partitions | at most 50 um | 40.32 um | floorplan |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.11% (VDD 1.28 mV, VSS 1.22 mV); top not measured yet | first partition sign-off run (ir) |
-| DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit | `scripts/current_density.sh` on the first run's current files |
-| routing layers | partition Metal1-Metal5, top up to TopMetal1, grid TopMetal2 | as specified; 0 router markers and 0 antenna violations at both levels | first sign-off runs (routing, antenna) |
-| DRC, LVS | clean, no waiver | partition: LVS clean; main DRC decks clean, two extra decks unfinished; top: not reached | first sign-off runs |
-| interface clock skew | within 100 ps at slow | 309 ps (partition port registers spread over 3.57 to 4.15 ns) | `scripts/interface_skew.sh` on the routed top and the partition's global-route database |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.11%; top passed (figure in the unfinished run) | sign-off 2 (ir) |
+| DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit; top not run | `scripts/current_density.sh` |
+| routing | partition Metal1-Metal5, top up to TopMetal1, grids on TopMetal1/TopMetal2 | as specified; 0 router markers, 0 antenna violations at both levels | sign-off 2 (routing, antenna) |
+| DRC, LVS | clean, no waiver | partition: clean before its ECO; top: LVS of the partition inside open, extra DRC decks unfinished | sign-off 2 |
+| interface clock skew | within 100 ps at slow | 309 ps | `scripts/interface_skew.sh` |
+| power | (recorded) | 43.4 mW per partition at the workload | partition sign-off 2 (power) |
 
 ## Status
 
-Closed: the specification and its review, the reference model, the whole RTL (frozen;
-see the specification), the testbench with ten runs against the model, coverage and
-mutants at both levels, both levels placed, routed and streamed, CI.
+Closed: the specification and its review, the reference model, the whole RTL (frozen at
+350b753; see the specification), the testbench with ten runs against the model, coverage
+and mutants at both levels, both levels placed, routed and streamed and through sign-off
+runs, flat timing, and CI.
 
-Open, each in `signoff/pending` with its figure: partition setup, hold, slew and
-capacitance (closure ECO in progress), the partition's clock slew at two registers, the
-scan-out port buffers at both levels, gate-level simulation (assertion fixes since the
-run), the top's capacitance, LVS of the partition inside the top, DRC at both levels,
-the levels check, flat timing across the hierarchy and the interface clock skew. The
-dark-level subtraction ECO is not started.
+Open, each in `signoff/pending` with its figure: the partition's last 19 ps of setup and
+one clock pin's slew at typical; the top's capacitance misses and scan-out port buffers
+(it has no closure ECO yet), LVS of the partition inside the top, the top's DRC with the
+kit's extra decks, the levels, goals and record checks of a finished top run; the
+interface clock skew; the top's current density and scan shift. The partition's timing
+views still come from its database before the ECO. The dark-level subtraction ECO is not
+started.
 
 ## Using the repository
 
