@@ -33,7 +33,7 @@ come from OpenROAD's own extraction, the others from `signoff run` or the bench.
 | static IR drop | 2.0% partition, 1.0% top | partition 0.11%; top passed (figure in the unfinished run) | sign-off 2 (ir) |
 | DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit; top not run | `scripts/current_density.sh` |
 | routing | partition Metal1-Metal5, top up to TopMetal1, grids on TopMetal1/TopMetal2 | as specified; 0 router markers, 0 antenna violations at both levels | sign-off 2 (routing, antenna) |
-| DRC, LVS | clean, no waiver | partition: clean before its ECO; top: LVS of the partition inside open, extra DRC decks unfinished | sign-off 2 |
+| DRC, LVS | clean, no waiver | partition: clean, also after its ECO; top: LVS of the partition inside open, extra DRC decks unfinished | sign-off 2, partition sign-off on the ECO database |
 | interface clock skew | within 100 ps at slow | 309 ps | `scripts/interface_skew.sh` |
 | power | (recorded) | 43.4 mW per partition at the workload | partition sign-off 2 (power) |
 
