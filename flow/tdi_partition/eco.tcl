@@ -115,17 +115,41 @@ foreach port [get_ports scan_out*] {
 }
 report_eco scan_out
 
-# Give the stray register its own leaf buffer
-# Its clock comes straight from a branch buffer 550 um away, which is already the largest
-# size, so the pin's slew was 250 ps at the typical corner. A leaf buffer beside it gives the
-# slew of the other leaves and their depth.
-foreach cell [get_cells {u_accumulator.result\[16\]$_DFF_PN0_}] {
-  set inst [sta::sta_to_db_inst $cell]
-  set iterm [$inst findITerm CLK]
-  set clock_net [buffer_loads $block [$iterm getNet] [list $iterm] {} clock_[$inst getId] \
-    [$inst getLocation] sg13g2_buf_16]
-  $clock_net setSigType CLOCK
-  puts "eco: leaf buffer for [get_full_name $cell]/CLK"
+# Give each stray register its own leaf buffer
+# The tree builder leaves a few registers on a branch net, clocked straight from a branch
+# buffer 300 to 550 um away, which is already the largest size. Such a pin's slew read 172 and
+# 250 ps at the typical corner (u_row_writer.beat_count[7], u_accumulator.result[16]). A leaf
+# buffer beside each gives the slew of the other leaves and their depth. Clock gates are left
+# on their nets, since a buffer there would delay the whole gated branch.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 300000} {
+      continue
+    }
+    set clock_net [buffer_loads $block $net [list $iterm] {} clock_[$inst getId] \
+      [$inst getLocation] sg13g2_buf_16]
+    $clock_net setSigType CLOCK
+    puts "eco: leaf buffer for [$inst getName]/CLK"
+  }
 }
 set_propagated_clock [all_clocks]
 report_eco clock
