@@ -23,7 +23,10 @@ TOP_BUILD = $(FLOW_BUILD)/marapi_tdi
 PARTITION_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marapi_tdi/base
 PARTITION_VIEWS = $(PARTITION_BUILD)/abstract
-export PARTITION_RESULTS PARTITION_VIEWS
+# The partition is handed on from its closure ECO, which the flow variant eco holds
+PARTITION_ECO_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/eco
+PARTITION_FINAL_GDS = $(PARTITION_ECO_RESULTS)/6_final.gds
+export PARTITION_RESULTS PARTITION_VIEWS PARTITION_FINAL_GDS
 
 FLOW_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 
@@ -53,9 +56,9 @@ link_final = ln -sf $(2)/6_final.odb $(1)/6_final.odb && ln -sf $(2)/6_final.gds
   ln -sf $(2)/1_2_yosys.v $(1)/1_synth.v
 
 # Write one corner's timing view and the abstract: $(1) build folder, $(2) block,
-# $(3) source stage, $(4) view folder, $(5) corner
+# $(3) source stage, $(4) view folder, $(5) corner, $(6) flow variant (default base)
 write_view = rm -f $(4)/$(2)_$(5).lib && \
-  $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+  $(call orfs,$(1),$(2)) FLOW_VARIANT=$(if $(6),$(6),base) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
     RUN_LOG_NAME_STEM=view_$(5) CORNERS=$(5) VIEW_SOURCE=$(3) VIEW_DIR=$(4) > $(1)/view_$(5).log 2>&1 && \
   test -s $(4)/$(2)_$(5).lib
 
@@ -120,14 +123,17 @@ $(PARTITION_BUILD)/final.done: $(PARTITION_BUILD)/route.done
 	@touch $@
 
 # Write the partition's views one corner a session, so the fast view keeps its own delays
+# The final views come from the closure ECO's database; an early top may take them from
+# placement or the tree.
 PARTITION_VIEW_SOURCE ?= 6_final
-PARTITION_VIEW_STAGE = $(if $(filter 6_final,$(PARTITION_VIEW_SOURCE)),final,$(if $(filter 4_cts,$(PARTITION_VIEW_SOURCE)),cts,place))
+PARTITION_VIEW_STAGE = $(if $(filter 6_final,$(PARTITION_VIEW_SOURCE)),eco,$(if $(filter 4_cts,$(PARTITION_VIEW_SOURCE)),cts,place))
+PARTITION_VIEW_VARIANT = $(if $(filter 6_final,$(PARTITION_VIEW_SOURCE)),eco,base)
 $(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).done
 	@echo "flow: tdi_partition abstract and timing views from $(PARTITION_VIEW_SOURCE)"
 	@mkdir -p $(PARTITION_VIEWS)
-	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),slow)
-	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),typ)
-	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),fast)
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),slow,$(PARTITION_VIEW_VARIANT))
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),typ,$(PARTITION_VIEW_VARIANT))
+	$(call write_view,$(PARTITION_BUILD),tdi_partition,$(PARTITION_VIEW_SOURCE),$(PARTITION_VIEWS),fast,$(PARTITION_VIEW_VARIANT))
 	@touch $@
 
 # Closure ECO on the routed partition
@@ -135,7 +141,6 @@ $(PARTITION_BUILD)/abstract.done: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).don
 # base, so the pre-ECO database stays in base as 6_final_pre_eco. After its route the ECO is
 # extracted again and, where setup still fails, sized once more before fill. The final links
 # move to the ECO's database and GDS.
-PARTITION_ECO_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/eco
 partition_eco_extract = $(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(2) \
   ECO_DATABASE=$(1) ECO_TAG=$(2) > $(PARTITION_BUILD)/eco_extract_$(2).log 2>&1 && \
@@ -180,11 +185,13 @@ partition-eco: $(PARTITION_BUILD)/eco.done
 TOP_SYNTH_INPUTS = $(TDI_TOP_RTL) $(PROJECT_ROOT)/constraints/marapi_tdi.sdc \
   $(PROJECT_ROOT)/flow/marapi_tdi/config.mk \
   $(PARTITION_VIEWS)/tdi_partition.lef $(PARTITION_VIEWS)/tdi_partition_slow.lib
-TOP_FLOORPLAN_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/marapi_tdi/*.tcl) \
-  $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/pins_south.txt $(FLOW_COMMON)
+TOP_ECO_SCRIPTS = $(PROJECT_ROOT)/flow/marapi_tdi/eco.tcl $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco_extract.tcl eco_timing.tcl)
+TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,floorplan.tcl setup.tcl registers.tcl pdn.tcl \
+  pin_order.tcl pins_south.txt config.mk) $(FLOW_COMMON)
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(FLOW_COMMON)
-TOP_CTS_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/clock.tcl $(PROJECT_ROOT)/flow/marapi_tdi/config.mk
-TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/antenna.tcl $(FLOW_COMMON)
+TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,clock.tcl clock_report.tcl config.mk)
+TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/antenna.tcl \
+  $(PROJECT_ROOT)/flow/marapi_tdi/route_setup.tcl $(FLOW_COMMON)
 
 # The top builds on the partition's views. Set PARTITION_VIEWS_READY=1 to take the views as they
 # stand while the partition is rebuilt.
@@ -228,33 +235,66 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/hash/route
 	$(call orfs,$(TOP_BUILD),marapi_tdi) do-route
 	@touch $@
 
-# The top's GDS takes in the partition's
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(PARTITION_BUILD)/final.done
+# The top's GDS takes in the partition's, from its closure ECO
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(PARTITION_BUILD)/eco.done
 	@echo "flow: marapi_tdi final database and GDS"
 	$(call orfs,$(TOP_BUILD),marapi_tdi) do-finish do-gds
 	$(call link_final,$(TOP_BUILD),$(TOP_RESULTS))
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+# Closure ECO on the routed top, in the flow variant eco beside base
+# The partition's extraction script serves, with its own procedures (BLOCK_DIR).
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marapi_tdi/eco
+top_eco_extract = $(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(2) \
+  BLOCK_DIR=$(PROJECT_ROOT)/flow/tdi_partition ECO_DATABASE=$(1) ECO_TAG=$(2) > $(TOP_BUILD)/eco_extract_$(2).log 2>&1 && \
+  grep '^eco: ' $(TOP_BUILD)/eco_extract_$(2).log
+
+# A round: $(1) source database, $(2) its extraction, $(3) result, $(4) fill, $(5) round
+top_eco_round = $(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/marapi_tdi/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(5) \
+  ECO_SOURCE=$(1) ECO_PARASITICS=$(2) ECO_RESULT=$(3) ECO_FILL=$(4) > $(TOP_BUILD)/eco_$(5).log 2>&1 || \
+  { tail -20 $(TOP_BUILD)/eco_$(5).log; exit 1; }; \
+  grep '^eco: ' $(TOP_BUILD)/eco_$(5).log
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_ECO_SCRIPTS)
+	@echo "flow: marapi_tdi closure ECO"
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
+	$(call top_eco_extract,5_2_route.odb,routed)
+	$(call top_eco_round,5_2_route.odb,routed,5_3_eco_route.odb,0,1)
+	$(call top_eco_extract,5_3_eco_route.odb,route)
+	$(call top_eco_round,5_3_eco_route.odb,route,5_route.odb,1,2)
+	$(call top_eco_extract,5_route.odb,eco)
+	$(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco do-finish do-gds > $(TOP_BUILD)/eco_final.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/eco_final.log; exit 1; }
+	ln -sf $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final_pre_eco.odb
+	ln -sf $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final_pre_eco.gds
+	ln -sf $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
+	ln -sf $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done
 top-cts: $(TOP_BUILD)/cts.done
 top-route: $(TOP_BUILD)/route.done
 top-final: $(TOP_BUILD)/final.done
+top-eco: $(TOP_BUILD)/eco.done
 
 # Hand-off views of both levels
 VIEWS = $(FLOW_BUILD)/views
 .PHONY: views
-views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/final.done
+views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/eco.done
 	@echo "flow: hand-off views in $(VIEWS)"
 	@mkdir -p $(VIEWS)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),slow)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),typ)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),fast)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),slow,eco)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),typ,eco)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),fast,eco)
 	cp $(PARTITION_VIEWS)/tdi_partition.lef $(PARTITION_VIEWS)/tdi_partition_*.lib $(VIEWS)/
-	for level in tdi_partition marapi_tdi; do \
-	  results=$(FLOW_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	for results in $(PARTITION_ECO_RESULTS) $(TOP_ECO_RESULTS); do \
+	  level=$$(basename $$(dirname $$results)); \
 	  cp $$results/6_final.v $(VIEWS)/$$level.v && cp $$results/6_final.spef $(VIEWS)/$$level.spef && \
 	  cp $$results/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
 	done

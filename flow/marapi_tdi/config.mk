@@ -13,7 +13,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/tdi_partition.lef
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/tdi_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/tdi_partition_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/tdi_partition_typ.lib
-export ADDITIONAL_GDS = $(PARTITION_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_FINAL_GDS)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
@@ -63,10 +63,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.08
+# Sign-off's slow extraction reads up to 2% more load than the flow's estimate: four nets
+# from the top's registers to the partitions read 304 to 306 fF against 300.
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
