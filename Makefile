@@ -64,7 +64,7 @@ signoff:
 	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	step partition-flow $(MAKE) partition-eco; \
 	step partition-signoff $(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS); \
-	step top-flow $(MAKE) top-final; \
+	step top-flow $(MAKE) top-eco; \
 	step top-signoff $(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS); \
 	step views $(MAKE) views; \
 	step flat-timing scripts/flat_timing.sh; \

@@ -31,9 +31,17 @@ done
 for corner in slow_1p08V_125C fast_1p32V_m40C; do
   sram_corner=$corner
   [ "$corner" = fast_1p32V_m40C ] && sram_corner=fast_1p32V_m55C
-  libs="$lib/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib"
+  # The flow's platform views where it has them, as the flow and sign-off read them; the
+  # kit's cell Liberty differs from the platform's copy
+  platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+  libs="$platform/sg13g2_stdcell_$corner.lib"
+  [ -s "$platform/sg13g2_stdcell_$corner.lib" ] || { echo "flat: missing $platform/sg13g2_stdcell_$corner.lib"; echo "FLAT FAIL"; exit 1; }
   for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
-    libs="$libs $lib/sg13g2_sram/lib/${macro}_$sram_corner.lib"
+    if [ -s "$platform/${macro}_$sram_corner.lib" ]; then
+      libs="$libs $platform/${macro}_$sram_corner.lib"
+    else
+      libs="$libs $lib/sg13g2_sram/lib/${macro}_$sram_corner.lib"
+    fi
   done
   for spef in "$top/parasitics/$corner.spef" "$part/parasitics/$corner.spef"; do
     if [ ! -s "$spef" ]; then

@@ -28,11 +28,22 @@ for file in "$top_odb" "$part_odb"; do
   fi
 done
 
-# Read the slow corner views
+# Read the slow corner views: the flow's platform copies where it has them, as the flow and
+# sign-off read them, since the kit's cell Liberty differs from the platform's copy
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
-libs="$lib/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib"
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+if [ ! -s "$platform/sg13g2_stdcell_$corner.lib" ]; then
+  echo "skew: missing $platform/sg13g2_stdcell_$corner.lib"
+  echo "SKEW FAIL"
+  exit 1
+fi
+libs="$platform/sg13g2_stdcell_$corner.lib"
 for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
-  libs="$libs $lib/sg13g2_sram/lib/${macro}_$corner.lib"
+  if [ -s "$platform/${macro}_$corner.lib" ]; then
+    libs="$libs $platform/${macro}_$corner.lib"
+  else
+    libs="$libs $lib/sg13g2_sram/lib/${macro}_$corner.lib"
+  fi
 done
 
 # Write each level's netlist, and estimate the wires of a level without an extraction
