@@ -144,8 +144,9 @@ the 576-cycle line. The framer must therefore accept gaps inside a line.
 Views
 =====
 
-``make`` builds the hand-off views of the block from its own checkout. They are listed here
-as they become available.
+``make views`` builds the hand-off views of both levels from the databases after their
+closure ECOs and copies them to ``build/views``. Each timing view is written in a session
+of its own, one corner at a time, so that the fast view keeps its own delays.
 
 .. list-table::
    :header-rows: 1
@@ -153,28 +154,33 @@ as they become available.
 
    * - view
      - content
-     - state
+     - file
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
-     - available
+     - constraints for the modes ``func`` and ``shift``, one file per level
+     - ``marapi_tdi.sdc``, ``tdi_partition.sdc``
    * - pin orders
-     - the south-edge pin order above, with positions, from the top's floorplan
-     - available from the floorplan
+     - the south-edge pin order of the block above, with positions, from the top's
+       floorplan; the partition's south-edge pin order, read from its abstract by
+       ``scripts/lef_pin_order.py``
+     - ``marapi_tdi_pins_south.txt``, ``tdi_partition_pins_south.txt``
    * - netlist
-     - the block's netlist with the four partitions as macros
-     - synthesized netlist available
+     - each level's final netlist; the top's holds the four partitions as macros
+     - ``marapi_tdi.v``, ``tdi_partition.v``
    * - LEF
-     - the block's abstract
-     - not yet built
+     - each level's abstract
+     - ``marapi_tdi.lef``, ``tdi_partition.lef``
    * - Liberty
-     - one timing view per corner (slow, fast)
-     - not yet built
+     - one timing view per corner (slow, typical, fast) for each level
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
    * - SPEF
-     - the block's extracted parasitics
-     - not yet built
+     - each level's extracted parasitics from the flow's extraction
+     - ``marapi_tdi.spef``, ``tdi_partition.spef``
    * - GDS
-     - the block's layout with the four partitions
-     - not yet built
+     - each level's layout; the top's holds the four partitions
+     - ``marapi_tdi.gds``, ``tdi_partition.gds``
+
+The partition's signal pins all lie on its south edge, facing the top's logic strip, and
+its supply pins on TopMetal1 across its area.
 
 Configuration after reset
 =========================

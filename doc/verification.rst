@@ -139,20 +139,41 @@ Scan shift
 from its ``scan_in`` port, and shifts a pattern through every chain with ``test_mode`` and
 ``scan_en`` high and both clocks at 50 ns. At commit eb1da60 the four partition chains
 held 593 to 594 flops each, and all four shifted their pattern. A copy of the netlist with
-two scan inputs swapped fails, as it must. The top's chains are not checked yet, because
-the top's scan-inserted netlist is not built in CI.
+two scan inputs swapped fails, as it must.
 
-Floorplan and flat timing
-=========================
+``scripts/scan_shift.sh marapi_tdi``, part of ``make signoff``, does the same through the
+placed top with the placed partition's netlist in each instance: 20 chains, the 16 of the
+partitions with 622 to 623 flops each as traced through the top, three top chains of 391
+flops on clk and one of 202 on met_clk. All 20 shifted their patterns (run recorded in
+runs/07). With ``--bad`` the script breaks chain 16 in a copy of the netlist, and fails.
+
+Floorplan, flat timing and other layout checks
+==============================================
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and scan targets
 of its level: routing layers, supply pin layer, pin sides and order, macro orientation
 and keep-outs, the distance of pin edges from the port edge, utilization and the scan
 chains. It fails on the hand-written bad floorplan in ``tests/cases/floorplan_bad``.
 
-``scripts/flat_timing.sh`` times the top with each partition instance's netlist and
-parasitics at the slow and fast corners in both modes. It is written but has not run,
-because it needs the sign-off runs of both levels.
+``scripts/flat_timing.sh`` links the top's final netlist with each partition instance's
+final netlist, reads each level's sign-off extraction, and times both modes at the slow
+and fast corners with the flow platform's Liberty, which sign-off also reads. On both
+levels after their closure ECOs it passed: worst setup +0.090 ns and worst hold
++0.026 ns, both inside the partitions (runs/07). With ``--bad`` it times at a 3 ns period
+and fails.
+
+``scripts/interface_skew.sh`` compares the clock arrivals of the top's and the partitions'
+registers on each interface pin at the slow corner against 100 ps. It fails at 392 ps
+(runs/07); its ``--bad`` case adds 200 ps to one partition's clock and fails too.
+
+``scripts/current_density.sh`` holds the currents of sign-off's ir check to the DC
+current limits of the technology LEF, per wire and via array. Both levels pass: the
+partition's worst is Metal1 at 0.27 of its limit (runs/06), the top's Metal1 at 0.166
+(runs/07).
+
+The netlist and layout checks of ``signoff run`` (gate-level simulation, equivalence,
+routing, antennas, power grid, IR drop, DRC, LVS, timing with parasitics) run at both
+levels; their results are in runs/06 and runs/07.
 
 What is not verified
 ====================
@@ -186,8 +207,9 @@ Reset edge
 
 Scan in the testbench
    The testbench ties ``test_mode`` and ``scan_en`` to 0. Scan mode is covered only by the
-   scan shift check of the partition.
+   scan shift checks of the placed partition and the placed top, which shift patterns
+   but do not capture.
 
-Netlist and layout
-   Gate-level simulation, equivalence checking and the layout checks (routing, antennas,
-   power grid, IR drop, DRC, LVS, timing with parasitics) have not run yet.
+Interface clock skew
+   The registers on either side of the partitions' pins differ by up to 392 ps at the
+   slow corner, against 100 ps (see above and ``signoff/pending``).

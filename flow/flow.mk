@@ -300,6 +300,8 @@ views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/eco.done
 	done
 	cp $(PROJECT_ROOT)/constraints/tdi_partition.sdc $(PROJECT_ROOT)/constraints/marapi_tdi.sdc $(VIEWS)/
 	cp $(PROJECT_ROOT)/flow/marapi_tdi/pins_south.txt $(VIEWS)/marapi_tdi_pins_south.txt
+	python3 $(PROJECT_ROOT)/scripts/lef_pin_order.py $(PARTITION_VIEWS)/tdi_partition.lef tdi_partition \
+	  > $(VIEWS)/tdi_partition_pins_south.txt
 
 
 # Checks on a placed level: constraints in each mode, macros and supplies, then the
