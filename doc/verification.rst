@@ -180,7 +180,8 @@ What is not verified
 
 Surviving mutants
    At the top (the 526 s run), two of the 30 mutants and five of the 20 control mutants
-   survive:
+   survive. The whole top run of runs/07 left seven of the same kinds (all 19 and 24,
+   control 96, 99, 103, 104 and 107):
 
    - Three in the tap fetch, on the row-queue paths and the abort of a pass. No legal
      input reaches them, because row ends are at least 128 cycles apart.
@@ -193,9 +194,28 @@ Surviving mutants
      analysed.
 
    An earlier draw also left a result-station mutant that only delays a beat by one
-   cycle, which no check of the testbench can see. The partition's own run leaves five
-   survivors, in the phase generator, the accumulator's pass counter and second readout
-   read, and the reset synchronizer, which are not yet analysed.
+   cycle, which no check of the testbench can see.
+
+   The partition's passing run (runs/07) leaves 3 of 30 and 3 of 20 control mutants
+   (2 more proved equivalent). Each was read against the RTL; none is proven unreachable:
+
+   - ``tap_fetch.sv:153``, a bit of the constant 0 in ``start_couple`` inverted. The
+     constant is taken only when ``start_position`` is negative, that is for a first
+     shift of -16, the most negative 5-bit value. No run starts a pass at that shift.
+   - ``tap_fetch.sv:353``, ``group_step`` without reset. It is loaded with every group
+     and read with ``group_valid``, which follows a load, so its reset value is not seen.
+   - ``accumulator.sv:323``, the pass counter never counting down. The clear then counts
+     as urgent more often and takes port B earlier; results stay right, and the testbench
+     checks results, not the order of port B's use.
+   - ``accumulator.sv:392``, the second readout word allowed before the completing slot's
+     writes have passed it. No run lets the readout catch up with a slot that is still
+     being written; this is a gap in the stimulus.
+   - ``reset_sync.sv:14``, the first stage stuck at 1, which releases the partition's
+     reset one edge early. The testbench does not check that a beat at edge E-1 is
+     dropped (see Reset edge below).
+   - ``phase_generator.sv:156``, the copy of the shadow made at every step of row 0's
+     build, not only in the copy state. It copies the same values unless the shadow
+     changes while row 0 is built, which no run does.
 
 Status timing
    The testbench allows 200 cycles for a status pin to follow its event, so the exact

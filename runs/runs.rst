@@ -150,3 +150,43 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 06
+   * - closure ECO 3
+     - partition (1df17a7)
+     - ``make partition-eco`` from the routed base, GDS
+     - +0.090
+     - 0
+     - +0.019
+     - n/a
+     - 0 router markers, 0 antenna
+     - 0.436 mm2 cells, 56.4%
+     - 07
+   * - sign-off 3 and 4
+     - partition (350b753 RTL, 1df17a7 flow)
+     - whole runs; the second, with ``--record``, ``SIGNOFF PASS``
+     - +0.090
+     - 0
+     - +0.019
+     - n/a
+     - 0 (main decks)
+     - 0.436 mm2 cells
+     - 07
+   * - route 2 and closure ECO
+     - top (5a80c33)
+     - rebuilt on the partition's ECO views, two-round ECO, GDS
+     - +0.375
+     - 0
+     - +0.079
+     - 0
+     - 0 router markers, 0 antenna
+     - n/a
+     - 07
+   * - flat timing 2
+     - both levels after their ECOs (5a6bd0f)
+     - both modes, slow and fast, platform Liberty
+     - +0.090
+     - n/a
+     - +0.026
+     - n/a
+     - n/a
+     - n/a
+     - 07
