@@ -190,3 +190,13 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 07
+   * - sign-off 4
+     - top (350b753 RTL, 5a6bd0f flow)
+     - whole run with ``--record``; every check passed up to the last extra DRC deck (latch-up), which had not ended after 3 h
+     - +1.292
+     - 0
+     - +0.106
+     - n/a
+     - 0 (main decks, 5 of 6 extra decks); LVS clean
+     - n/a
+     - 07

@@ -10,47 +10,51 @@ each with five SRAM macros (twenty in the block) and three resampler lanes.
 
 ![Routed top: four partitions with their SRAM columns, and the top logic strip along the south edge](runs/marapi_tdi.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have been through
-`signoff run`; the misses are listed in `signoff/pending` and below.
+**Sign-off state.** The partition signs off (`SIGNOFF PASS`, 28 checks, runs/07). The
+top is not signed off: its whole run (sign-off 4, runs/07) passed every check it had
+finished, LVS included, but one of the kit's extra DRC decks, the latch-up rules, had not
+ended after three hours, so the run has no verdict yet. The open items of both levels are
+in `signoff/pending` and below.
 
 ## Targets and results
 
 Figures are from the runs recorded in `runs/` (named in the last column). "Flow" figures
-come from OpenROAD's own extraction, the others from `signoff run` or the bench.
+come from OpenROAD's own extraction, the others from `signoff run`, the bench or the
+project's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow and fast corners | setup -0.019 ns at one endpoint, hold met at every corner, after the closure ECO | partition sign-off on the ECO database (runs/06) |
-| core clock, top | same | setup and hold met in both modes at every corner | top sign-off 2 (runs/06) |
-| flat timing | met across the hierarchy | -0.317 ns setup, -0.144 ns hold, all inside the partition before its ECO; every top and interface path met | `scripts/flat_timing.sh` (runs/06) |
+| core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow, typical and fast corners | setup +0.090 ns, hold +0.019 ns (fast corner), both modes | partition sign-off 4 (runs/07) |
+| core clock, top | same | setup +1.292 ns, hold +0.106 ns (fast corner), both modes | top sign-off 4 (runs/07) |
+| flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast | `scripts/flat_timing.sh` (runs/07) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
 | output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
-| partition cells | at most 32,000 | 25,687 at the flow's synthesis | partition sign-off 2 (size) |
-| top cells | at most 28,000 | 5,936 besides the four partitions | top synthesis (runs/06) |
-| partition utilization | 53% | 53.4% placed, 56% routed | flow |
+| partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties) | partition sign-off 4 (size) |
+| top cells | at most 28,000 | 5,936 besides the four partitions | top synthesis (flow) |
+| partition utilization | 53% | 53.4% placed, 56.4% routed | flow; partition sign-off 4 (placement) |
 | outline | about 2.5:1, long side south | die 4,790.40 x 1,901.34 um (2.52:1); partition 1,150.08 x 1,630.44 um | floorplan |
 | channels between partitions | at most 50 um | 40.32 um | floorplan |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.11%; top passed (figure in the unfinished run) | sign-off 2 (ir) |
-| DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit; top not run | `scripts/current_density.sh` |
-| routing | partition Metal1-Metal5, top up to TopMetal1, grids on TopMetal1/TopMetal2 | as specified; 0 router markers, 0 antenna violations at both levels | sign-off 2 (routing, antenna) |
-| DRC, LVS | clean, no waiver | partition: clean, also after its ECO; top: LVS of the partition inside open, extra DRC decks unfinished | sign-off 2, partition sign-off on the ECO database |
-| interface clock skew | within 100 ps at slow | 309 ps | `scripts/interface_skew.sh` |
-| power | (recorded) | 43.4 mW per partition at the workload | partition sign-off 2 (power) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.107%; top 0.05% on each rail | sign-off 4 of each level (ir) |
+| DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit; top: worst Metal1 at 0.166 | `scripts/current_density.sh` (runs/06, runs/07) |
+| routing | partition Metal1-Metal5, top up to TopMetal1, grids on TopMetal1/TopMetal2 | as specified; 0 router markers, 0 antenna violations at both levels | sign-off 4 of each level (routing, antenna) |
+| DRC, LVS | clean, no waiver | partition: clean (main decks; the extra decks are left out above 10,000 cells); top: LVS clean; main decks and five of the six extra decks 0 markers, the latch-up deck unfinished | sign-off 4 of each level |
+| interface clock skew | within 100 ps at slow | 392 ps | `scripts/interface_skew.sh` (runs/07) |
+| power | (recorded) | 43.47 mW per partition at the workload; top not yet reported | sign-off 4 of each level (power) |
 
 ## Status
 
 Closed: the specification and its review, the reference model, the whole RTL (frozen at
 350b753; see the specification), the testbench with ten runs against the model, coverage
-and mutants at both levels, both levels placed, routed and streamed and through sign-off
-runs, flat timing, and CI.
+and mutants at both levels, both levels placed, routed, streamed and through their
+closure ECOs, the partition's sign-off, flat timing, current density and scan shift at
+both levels, the hand-off views (`make views`), and CI.
 
-Open, each in `signoff/pending` with its figure: the partition's last 19 ps of setup and
-one clock pin's slew at typical; the top's capacitance misses and scan-out port buffers
-(it has no closure ECO yet), LVS of the partition inside the top, the top's DRC with the
-kit's extra decks, the levels, goals and record checks of a finished top run; the
-interface clock skew; the top's current density and scan shift. The partition's timing
-views still come from its database before the ECO. The dark-level subtraction ECO is not
-started.
+Open, each in `signoff/pending` with its figure: the interface clock skew (392 ps against
+100 ps), which needs the port registers balanced inside both clock trees; the top's DRC
+with the kit's latch-up deck, which had not ended when sign-off 4 was recorded; the top's
+row in `runs/signoff.csv`, which that run writes when it ends. The
+surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction ECO is
+not started.
 
 ## Using the repository
 
@@ -61,13 +65,13 @@ only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, and `signoff run --early` at both levels (about 20 minutes on 4 cores) |
-| `make signoff` | every level from a clean checkout to GDS with the partition's closure ECO, `signoff run` at both levels, the hand-off views and every own check (hours) |
+| `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, and `signoff run --early` at both levels (about 25 minutes on 4 cores) |
+| `make signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check (hours; the top's DRC with the kit's extra decks alone takes over an hour) |
 | `make function` | lock, design, bench, coverage and mutants at both levels |
 | `make lanes2` | a bench run of the two-lane setting |
 | `make fourstate`, `make scan-shift` | the own checks, each with its failing case |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make partition-place`, `make top-final`, `make views` | flow stages and the hand-off views |
+| `make partition-place`, `make partition-eco`, `make top-eco`, `make views` | flow stages, the closure ECOs and the hand-off views |
 
 `build/` holds every result; point it at a scratch folder (`ln -s /scratch/marapi build`)
 before the first run.
