@@ -62,6 +62,13 @@ write_view = rm -f $(4)/$(2)_$(5).lib && \
     RUN_LOG_NAME_STEM=view_$(5) CORNERS=$(5) VIEW_SOURCE=$(3) VIEW_DIR=$(4) > $(1)/view_$(5).log 2>&1 && \
   test -s $(4)/$(2)_$(5).lib
 
+# Finish an ECO variant and link its database and GDS as the level's final ones, keeping
+# the base's as 6_final_pre_eco: $(1) build folder, $(2) block, $(3) base results, $(4) ECO results
+eco_finish = $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-finish do-gds > $(1)/eco_final.log 2>&1 || \
+    { tail -20 $(1)/eco_final.log; exit 1; }; \
+  ln -sf $(3)/6_final.odb $(1)/6_final_pre_eco.odb && ln -sf $(3)/6_final.gds $(1)/6_final_pre_eco.gds && \
+  ln -sf $(4)/6_final.odb $(1)/6_final.odb && ln -sf $(4)/6_final.gds $(1)/6_final.gds
+
 # Partition stages
 PARTITION_ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco.tcl eco_extract.tcl eco_resize.tcl eco_timing.tcl)
 PARTITION_SYNTH_INPUTS = $(TDI_PARTITION_RTL) $(PROJECT_ROOT)/constraints/tdi_partition.sdc \
@@ -161,12 +168,7 @@ $(PARTITION_BUILD)/eco.done: $(PARTITION_BUILD)/final.done $(PARTITION_ECO_SCRIP
 	  { tail -20 $(PARTITION_BUILD)/eco_resize.log; exit 1; }
 	@grep '^eco: ' $(PARTITION_BUILD)/eco_resize.log
 	$(call partition_eco_extract,5_route.odb,eco)
-	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco do-finish do-gds > $(PARTITION_BUILD)/eco_final.log 2>&1 || \
-	  { tail -20 $(PARTITION_BUILD)/eco_final.log; exit 1; }
-	ln -sf $(PARTITION_RESULTS)/6_final.odb $(PARTITION_BUILD)/6_final_pre_eco.odb
-	ln -sf $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/6_final_pre_eco.gds
-	ln -sf $(PARTITION_ECO_RESULTS)/6_final.odb $(PARTITION_BUILD)/6_final.odb
-	ln -sf $(PARTITION_ECO_RESULTS)/6_final.gds $(PARTITION_BUILD)/6_final.gds
+	$(call eco_finish,$(PARTITION_BUILD),tdi_partition,$(PARTITION_RESULTS),$(PARTITION_ECO_RESULTS))
 	@touch $@
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts \
@@ -266,12 +268,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_ECO_SCRIPTS)
 	$(call top_eco_extract,5_3_eco_route.odb,route)
 	$(call top_eco_round,5_3_eco_route.odb,route,5_route.odb,1,2)
 	$(call top_eco_extract,5_route.odb,eco)
-	$(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco do-finish do-gds > $(TOP_BUILD)/eco_final.log 2>&1 || \
-	  { tail -20 $(TOP_BUILD)/eco_final.log; exit 1; }
-	ln -sf $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final_pre_eco.odb
-	ln -sf $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final_pre_eco.gds
-	ln -sf $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
-	ln -sf $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
+	$(call eco_finish,$(TOP_BUILD),marapi_tdi,$(TOP_RESULTS),$(TOP_ECO_RESULTS))
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
