@@ -355,3 +355,12 @@ partition-balance-trial: $(PARTITION_BUILD)/route.done
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_THREADS=$(FLOW_THREADS) scripts/clock_balance_trial.sh $(PARTITION_BUILD) ports
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_THREADS=$(FLOW_THREADS) scripts/clock_balance_trial.sh $(PARTITION_BUILD) all
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_THREADS=$(FLOW_THREADS) scripts/clock_balance_trial.sh $(PARTITION_BUILD) flow
+
+# Interface clock balancing trial on the routed databases: copies of both levels in
+# BALANCE_TRIAL_DIR, the partition's ECO with its port registers balanced, its views, the
+# top again on them with its interface balanced in its ECO, and the interface skew
+# (scripts/interface_balance_trial.sh). Nothing of the build uses it.
+BALANCE_TRIAL_DIR ?= $(FLOW_BUILD)/balance_trial
+.PHONY: interface-balance-trial
+interface-balance-trial: $(PARTITION_BUILD)/eco.done $(TOP_BUILD)/eco.done
+	FLOW_THREADS=$(FLOW_THREADS) scripts/interface_balance_trial.sh $(BALANCE_TRIAL_DIR)

@@ -1,7 +1,23 @@
 # Clock arrivals at the partition interface
 
 # Insertion delay of the partition's tree, midway between its early and late paths
+# With a port latency table (BALANCE_LATENCY, the interface balancing trial), the slow
+# corner takes the mean latency of the partition's port registers instead
 proc partition_insertion {corner} {
+  if {$corner eq "slow" && [info exists ::env(BALANCE_LATENCY)] && $::env(BALANCE_LATENCY) ne ""} {
+    set handle [open $::env(BALANCE_LATENCY)]
+    set sum 0.0
+    set count 0
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\d+$} $line -> port early late]} {
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+      }
+    }
+    close $handle
+    if {$count == 0} { error "clock_report: no latency in $::env(BALANCE_LATENCY)" }
+    return [expr {$sum / $count / 1000.0}]
+  }
   set file [file join $::env(PARTITION_VIEWS) tdi_partition_$corner.lib]
   set handle [open $file]
   set text [read $handle]

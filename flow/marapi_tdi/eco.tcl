@@ -75,6 +75,21 @@ set pins_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Balance the interface clocks on the routed extraction, then mend hold (trial, see the script)
+set balanced 0
+# The first round places the cells, the second resizes them on the first one's extraction.
+if {[info exists ::env(BALANCE_INTERFACE)] && $::env(BALANCE_INTERFACE) eq "1"} {
+  set ::env(BALANCE_PASS) [expr {$::env(ECO_PARASITICS) eq "routed" ? 1 : 2}]
+  source $::env(PROJECT_ROOT)/scripts/clock_balance_top.tcl
+  set_propagated_clock [all_clocks]
+  report_eco balance
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use [get_lib_cells sg13g2_buf_1]
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  report_eco balance_hold
+  set balanced 1
+}
+
 set resized 0
 for {set step 1} {$step <= 3} {incr step} {
   report_check_types -max_slew -max_capacitance -violators \
@@ -87,7 +102,7 @@ for {set step 1} {$step <= 3} {incr step} {
 }
 report_eco sized
 
-if {$resized > 0} {
+if {$resized > 0 || $balanced} {
   legalize_changed $block $masters
   report_eco placed
   reroute_changed $block $pins_before $::env(ECO_PARASITICS)

@@ -104,6 +104,12 @@ set pins_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Balance the port registers' clock on the routed extraction (trial, see the script)
+if {[info exists ::env(BALANCE_PORTS)] && $::env(BALANCE_PORTS) eq "1"} {
+  source $::env(PROJECT_ROOT)/scripts/clock_balance_partition.tcl
+  report_eco balance
+}
+
 # Buffer the scan outputs
 # The chains are stitched after the flow's port buffering, so each last scan flop
 # drives its port and its functional loads directly.

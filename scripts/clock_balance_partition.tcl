@@ -1,0 +1,151 @@
+# Clock balancing of tdi_partition's port registers, on the routed database
+#
+# Sourced by the partition's closure ECO (flow/tdi_partition/eco.tcl) with the routed
+# extraction loaded, when BALANCE_PORTS is 1. The port registers are the first registers
+# after each data input and the last before each data output (clock, reset, scan and test
+# ports left out). Each one that arrives early is delayed towards the latest one's arrival
+# by scripts/clock_balance_eco.tcl.
+#
+# Run on its own (BALANCE_MEASURE = the database, BALANCE_SPEF = its slow extraction) it
+# prints the port registers' arrivals alone.
+
+proc port_register_pins {block} {
+  set names {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[regexp {^(clk|rst_n|scan_|test_)} [get_name $port]]} continue
+    foreach pin [get_fanout -from $port -flat -endpoints_only] { lappend names [get_full_name [$pin instance]] }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[regexp {^scan_} [get_name $port]]} continue
+    foreach pin [get_fanin -to $port -flat -startpoints_only] { lappend names [get_full_name [$pin instance]] }
+  }
+  set iterms {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "balance: no instance $name" }
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { error "balance: $name has no CLK pin" }
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
+proc report_port_registers {block label {list 0}} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm [port_register_pins $block] {
+    set arrival [balance_pin_arrival $iterm]
+    if {$arrival eq ""} { error "balance: no clock arrival at [[$iterm getInst] getName]" }
+    lappend arrivals $arrival
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  if {$list > 0} {
+    set named {}
+    foreach iterm [port_register_pins $block] {
+      set driver [balance_driver [$iterm getNet]]
+      lappend named [list [balance_pin_arrival $iterm] [[$iterm getInst] getName] \
+        [expr {$driver eq "NULL" ? "-" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]]
+    }
+    set named [lsort -real -index 0 $named]
+    foreach entry [concat [lrange $named 0 [expr {$list - 1}]] [lrange $named end-[expr {$list - 1}] end]] {
+      puts [format "balance:   %.0f ps %s, clocked by %s" {*}$entry]
+    }
+  }
+  puts [format "balance: %s: %d port registers, %.0f..%.0f ps, median %.0f ps, spread %.0f ps" $label $count \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [lindex $arrivals end]
+}
+
+# For the top's balancing: each data port's registers, their earliest and latest late
+# clock arrival counted from the clock port, and their number
+proc write_port_latency {block path} {
+  sta::worst_slack_cmd max
+  # The clock port's own arrival is zero: the constraints set no source latency
+  set origin 0.0
+  set file [open $path w]
+  puts $file "# port, earliest and latest late clock arrival of its registers from the clock port (ps), registers"
+  set count 0
+  set objects [dict create]
+  foreach object [get_ports *] { dict set objects [get_name $object] $object }
+  foreach port [lsort -dictionary [dict keys $objects]] {
+    if {[regexp {^(clk|rst_n|scan_|test_)} $port]} continue
+    set object [dict get $objects $port]
+    set direction [get_property $object direction]
+    if {$direction eq "input"} {
+      set ends [get_fanout -from $object -flat -endpoints_only]
+    } elseif {$direction eq "output"} {
+      set ends [get_fanin -to $object -flat -startpoints_only]
+    } else {
+      continue
+    }
+    set arrivals {}
+    foreach end $ends {
+      if {[get_property $end is_port]} continue
+      set name [get_full_name [$end instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} continue
+      lappend arrivals [expr {[balance_pin_arrival $iterm] - $origin}]
+    }
+    if {[llength $arrivals] == 0} continue
+    puts $file [format "%s %.1f %.1f %d" $port [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    incr count
+  }
+  close $file
+  puts "balance: latency of $count ports from the clock port written to $path"
+}
+
+source $::env(PROJECT_ROOT)/scripts/clock_balance_eco.tcl
+
+if {[info exists ::env(BALANCE_MEASURE)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(BALANCE_MEASURE) 5_route.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(TDI_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BALANCE_SPEF)
+  set block [ord::get_db_block]
+  report_port_registers $block "[file tail $::env(BALANCE_MEASURE)], [file tail $::env(BALANCE_SPEF)]" 8
+  # Each balancing cell's registers
+  foreach inst [$block getInsts] {
+    if {![string match balance_clock_* [$inst getName]]} continue
+    set times {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend times [balance_pin_arrival $iterm]
+    }
+    if {[llength $times] == 0} continue
+    puts [format "balance:   cell %s (%s): %d registers at %.0f..%.0f ps" [$inst getName] [[$inst getMaster] getName] \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  if {[info exists ::env(BALANCE_LATENCY_OUT)]} { write_port_latency $block $::env(BALANCE_LATENCY_OUT) }
+  exit 0
+}
+
+# The target is the latest port register's arrival on the routed extraction. A later pass
+# (BALANCE_PASS = 2, on the ECO's own extraction) keeps the first pass's target, which it
+# reads from the results folder, and resizes the cells that the first pass added.
+set target_file $::env(RESULTS_DIR)/balance_target.txt
+set latest [report_port_registers $block "routed, before balancing (pass [balance_setting BALANCE_PASS 1])"]
+if {[balance_setting BALANCE_PASS 1] == 1} {
+  set target $latest
+  set file [open $target_file w]
+  puts $file $target
+  close $file
+} else {
+  set file [open $target_file]
+  set target [string trim [read $file]]
+  close $file
+  if {![string is double -strict $target]} { error "balance: no target in $target_file" }
+}
+puts [format "balance: target %.0f ps" $target]
+set targets [lmap iterm [port_register_pins $block] {list $iterm $target}]
+balance_clock_pins $block $targets balance_clock_
+set_propagated_clock [all_clocks]
+report_port_registers $block "balanced, new nets without wire"
