@@ -171,8 +171,8 @@ fails too.
 ``scripts/latchup_tiled.sh LEVEL`` runs the kit's abutted-tie latch-up rules (LU.c and
 LU.c1 of its maximal deck, cut from the deck at run time) on the level's final GDS without
 its macros, in 400 um tiles with 12 um borders. It stands in for sign-off's deck of the
-same two rules, which runs flat on one core and had not ended on the top after 5.3 hours
-(runs/08). Its failing case, ``make latchup-case`` (in ``make ci``), is a small layout
+same two rules, which runs flat on one core, had not ended on the top after 5.3 hours
+(runs/08), and stopped at the command's 180-minute time-out in sign-off 6 (runs/09). Its failing case, ``make latchup-case`` (in ``make ci``), is a small layout
 with an abutted NWell tie and an abutted substrate tie that each run 17 um beyond their
 transistor's contact, and fails with one marker for each rule.
 
@@ -244,4 +244,15 @@ Interface clock skew
    The registers on either side of the partitions' pins differ by up to 392 ps at the
    slow corner, against 100 ps (see above and ``signoff/pending``). The clock balancing
    trial of runs/08 (``make partition-balance-trial``) is measured at the placement
-   estimate only and is not part of the build.
+   estimate only. The balancing ECO of runs/09 (``make interface-balance-trial``) works
+   on routed, extracted databases. It narrows the partition's port registers from 327 to
+   100 ps, but both levels together measured 404 ps flat. Neither is part of the build.
+
+Boundary nets in the flat scripts
+   ``flat_timing.sh`` and ``interface_skew.sh`` read the top's extraction and then each
+   partition's with ``read_spef -path``. In runs/09, the partition's first clock buffer
+   was reached 282 ps after the clock port when the partition was timed alone, but only
+   68 ps after the top's driver in the flat run. One of the two extractions of a net that
+   crosses the boundary is probably dropped. If so, both scripts read boundary nets
+   optimistically: their figures for the interface (flat setup and hold across it, and
+   the skew) are then not exact. This is not yet confirmed or mended.

@@ -230,3 +230,33 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 08
+   * - sign-off 6
+     - top (the design of sign-off 4; patience 1)
+     - whole run with ``--record`` to a verdict: SIGNOFF FAIL on the stale pending row ``marapi_tdi:record`` alone; drc open (latch-up deck stopped at the 180-minute time-out); 29 checks passed, levels and goals among them
+     - +0.327 (sign-off 4's +1.292 was the recovery slack)
+     - 0
+     - +0.079
+     - n/a
+     - 0 (main decks, 5 of 6 extra decks); LVS clean
+     - 9.108 mm2 die, 163,274 um2 cells
+     - 09
+   * - balancing ECO
+     - partition (trial, scripts as committed in runs/09)
+     - closure ECO with the port registers balanced, two passes, on a copy; port registers 2531..2631 ps (327 ps spread before)
+     - +0.062 (flow extraction)
+     - 0
+     - +0.019
+     - 0
+     - n/a
+     - n/a
+     - 09
+   * - balancing ECO
+     - both levels (trial, the "second pass" partition of runs/09)
+     - top rebuilt on the balanced partition's views, its interface balanced in its ECO; interface skew 404 ps flat
+     - -0.865 (flow extraction)
+     - -151
+     - -0.038
+     - 0
+     - n/a
+     - n/a
+     - 09

@@ -1,4 +1,19 @@
 name,figure,value
+marapi_tdi,bench_line_cycles,576
+marapi_tdi,bench_output_latency_cycles,17
+marapi_tdi,cell_area_um2,163274
+marapi_tdi,core_area_um2,8.96166e+06
+marapi_tdi,die_area_um2,9.10818e+06
+marapi_tdi,excepted_endpoints,563
+marapi_tdi,exceptions,10
+marapi_tdi,hold_slack_ns,0.078577
+marapi_tdi,max_delays_ns,120.748
+marapi_tdi,period_ns,8.474
+marapi_tdi,power_mw,191.625
+marapi_tdi,setup_slack_ns,0.326908
+marapi_tdi,synth_cells,5936
+marapi_tdi,timed_endpoints,8736
+marapi_tdi,wire_length_um,962053
 tdi_partition,bench_line_cycles,576
 tdi_partition,bench_output_latency_cycles,17
 tdi_partition,cell_area_um2,436153

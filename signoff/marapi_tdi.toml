@@ -1,7 +1,10 @@
 # marapi_tdi sign-off configuration
 include = "signoff/marapi_tdi.limits.toml"
 design = "design.json"
-patience = 4
+# The command's own time-outs. The kit's latch-up deck (LU.c, LU.c1), which the command runs
+# flat on one core, had not ended after 5.3 hours at patience 4; at 1 it stops at the
+# command's time-out, fails, and stands in signoff/pending, so that the run ends in a verdict.
+patience = 1
 
 [files]
 synth = "build/marapi_tdi/1_synth.v"
