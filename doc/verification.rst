@@ -249,10 +249,10 @@ Interface clock skew
    100 ps, but both levels together measured 404 ps flat. Neither is part of the build.
 
 Boundary nets in the flat scripts
-   ``flat_timing.sh`` and ``interface_skew.sh`` read the top's extraction and then each
-   partition's with ``read_spef -path``. In runs/09, the partition's first clock buffer
-   was reached 282 ps after the clock port when the partition was timed alone, but only
-   68 ps after the top's driver in the flat run. One of the two extractions of a net that
-   crosses the boundary is probably dropped. If so, both scripts read boundary nets
-   optimistically: their figures for the interface (flat setup and hold across it, and
-   the skew) are then not exact. This is not yet confirmed or mended.
+   ``flat_timing.sh`` and ``interface_skew.sh`` read the top's extraction, then each
+   partition's with ``read_spef -path``. In runs/09, a flat session read both extractions
+   in that way, and the net from the top's driver to a partition's first clock buffer
+   then had no wire delay at all. The partition timed alone shows 268/296 ps on it. So
+   both scripts are optimistic on nets that cross the boundary, and their figures for the
+   interface (flat setup and hold across it, and the skew) are not exact. This was seen
+   on one clock net, and it is not yet mended.

@@ -128,20 +128,42 @@ the register is clocked at 4,106/4,538 ps, 4,322 ps midway, and the driver of th
 partition's clock pin at 2,187 ps midway, which leaves 2,135 ps inside. The first buffer
 inside the partition shows most of the gap:
 
-- Alone, it is reached 282 ps (midway) after the clock port.
-- Flat, it is reached 68 ps after the top's driver.
+- Alone, it is reached 268/296 ps (early/late) after the clock port.
+- In a flat OpenSTA session on the same files, it showed no delay at all after the
+  driver of the partition's clock pin: driver output and the buffer's input were both
+  at 1,602/1,771 ps with no extraction read, and both at 2,024/2,237 ps after the top's
+  extraction and then the partition's (``read_spef -path u_partition_0``) were read.
 
-The likely cause is in how OpenSTA joins the two extractions. A net that crosses the
-boundary appears in both files, so one of its two segments may be dropped. That would
-make the flat figures of both ``interface_skew.sh`` and ``flat_timing.sh`` optimistic on
-boundary nets. It is a weakness of the project's own flat scripts, and it is not yet
-confirmed or mended.
+So in the flat analysis, this net that crosses the boundary has no wire delay, neither the
+top's segment nor the partition's. Only this one clock net was measured. Both of the
+project's flat scripts, ``interface_skew.sh`` and ``flat_timing.sh``, read the
+extractions this way. Their figures are therefore optimistic on this net, by about
+280 ps, and probably on the other nets that cross the boundary, data nets among them.
+This is a weakness of the project's own scripts. It affects the flat timing and skew
+figures quoted since runs/07, and it is not yet mended. By reasoning, not by a run, the
+sign-off runs are not affected: each level is timed with its own extraction, and the top
+reads the partition's timing view.
 
 For the trial run (``scripts/interface_balance_trial.sh``), the top's tree step also
 takes the port latency table (``BALANCE_LATENCY``) in place of the view's insertion delay
-(``flow/marapi_tdi/clock_report.tcl``). Its top result is in the README's table once it
-ends.
+(``flow/marapi_tdi/clock_report.tcl``). With the scripts as committed
+(a copy of both levels, 4 threads):
 
-Next steps: find which extraction the flat run drops on boundary nets, and mend the flat
-scripts. Then give the top's tree step and its ECO the latency that the flat analysis
+.. code-block:: text
+
+   partition: port registers 2531..2631 ps (last row of the table above)
+   top, routed before balancing: partition clock pins 1625, 2028, 1160, 1714 ps;
+        490 top interface registers 4089..4336 ps
+   balance: partition clock pins to 2028 ps; 216 cells added or resized
+   eco:     after the second round  slow setup -0.550 ns (TNS -1.017 ns), fast hold +0.039 ns
+   interface_skew.sh: clock pins driven at 1827..1973 ps; partition registers
+        3980..4201 ps, top registers 4289..4477 ps; largest difference 423 ps
+        (u_partition_0/res_ready); SKEW FAIL; BALANCE DONE, skew target missed
+
+Fewer cells and a smaller setup miss than the first top trial, since the tree step took
+the port latency, but the flat skew is no better: the flat partition registers again
+read about 300 ps earlier than the top's ECO counted, the lost boundary wire above.
+
+Next steps: mend the flat scripts, so that nets crossing the boundary keep the wires of
+both extractions. Then give the top's tree step and its ECO the latency that the flat analysis
 confirms. Then switch the balancing on in the build and sign off both levels again.

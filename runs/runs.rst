@@ -260,3 +260,13 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 09
+   * - balancing ECO
+     - both levels (trial, scripts as committed)
+     - ``make interface-balance-trial`` chain; the top's tree step given the port latency; interface skew 423 ps flat
+     - -0.550 (flow extraction)
+     - -1.017
+     - +0.039
+     - 0
+     - n/a
+     - n/a
+     - 09

@@ -31,7 +31,7 @@ project's scripts.
 |---|---|---|---|
 | core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow, typical and fast corners | setup +0.090 ns, hold +0.019 ns (fast corner), both modes | partition sign-off 4 (runs/07) |
 | core clock, top | same | setup +0.327 ns (rst_n into the partitions), hold +0.079 ns (fast corner), both modes; the +1.292 ns quoted before was the recovery slack | top sign-off 6 (runs/09) |
-| flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast | `scripts/flat_timing.sh` (runs/07) |
+| flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast; the script loses the wire of nets that cross the boundary (runs/09), so paths across it are read optimistically | `scripts/flat_timing.sh` (runs/07) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
 | output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
 | partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties) | partition sign-off 4 (size) |
@@ -43,7 +43,7 @@ project's scripts.
 | DC current density | kit limits | partition: worst Metal1 at 0.27 of its limit; top: worst Metal1 at 0.166 | `scripts/current_density.sh` (runs/06, runs/07) |
 | routing | partition Metal1-Metal5, top up to TopMetal1, grids on TopMetal1/TopMetal2 | as specified; 0 router markers, 0 antenna violations at both levels | sign-off 4 of each level (routing, antenna) |
 | DRC, LVS | clean, no waiver | partition: clean (main decks; the extra decks are left out above 10,000 cells); top: LVS clean; main decks and five of the six extra decks 0 markers, the deck of LU.c and LU.c1 stopped at the 180-minute time-out (unfinished after 5.3 h in sign-off 5); those two rules in tiles: 0 markers at both levels | partition sign-off 4 (runs/07); top sign-offs 5 and 6 (runs/08, runs/09); `scripts/latchup_tiled.sh` (runs/08) |
-| interface clock skew | within 100 ps at slow | 392 ps: partition clock pins 203 ps apart, port registers 312 ps inside each partition, top interface registers 290 ps. Balancing trial (not in the build): the partition's port registers from 327 to 100 ps on its own extraction; both levels together 404 ps flat, see runs/09 | `scripts/interface_skew.sh` (runs/07, runs/08); `make interface-balance-trial` (runs/09) |
+| interface clock skew | within 100 ps at slow | 392 ps: partition clock pins 203 ps apart, port registers 312 ps inside each partition, top interface registers 290 ps. Balancing trial (not in the build): the partition's port registers from 327 to 100 ps on its own extraction; both levels together 404 and 423 ps flat in two trials, see runs/09 | `scripts/interface_skew.sh` (runs/07, runs/08); `make interface-balance-trial` (runs/09) |
 | power | (recorded) | 43.47 mW per partition at the workload; top 191.6 mW (macros, the partitions among them, 173.9 mW) | partition sign-off 4, top sign-off 6 (power) |
 
 ## Status
@@ -57,17 +57,19 @@ both levels, the hand-off views (`make views`), and CI.
 Open, each in `signoff/pending` with its figure:
 - The interface clock skew, 392 ps against 100 ps. A balancing ECO on the routed databases
   (`make interface-balance-trial`, not in the build; runs/09) brings the partition's port
-  registers from 327 to 100 ps. Both levels together still measured 404 ps. The
+  registers from 327 to 100 ps. Both levels together still measured 404 and 423 ps. The
   partition's clock latency as the top's ECO counts it (the partition timed alone) and as
-  the flat analysis counts it differ by about 270 ps, which is not yet explained (below).
+  the flat analysis counts it differ by about 270 ps, mostly a boundary net's wire that
+  the flat scripts lose (below).
 - The top's DRC deck of the latch-up rules LU.c and LU.c1. The sign-off command runs it
   flat; it stopped at the 180-minute time-out in sign-off 6. The tiled check stands in.
 
-Known weakness of the project's own flat scripts: in runs/09, the partition's first clock
-buffer was reached 282 ps after its clock port when the partition was timed alone, and
-68 ps after the top's driver in the flat run. One of the two extractions of a net that
-crosses the boundary is probably dropped when both are read. If so, `flat_timing.sh` and
-`interface_skew.sh` read such nets optimistically. This is not yet confirmed or mended.
+Known weakness of the project's own flat scripts (runs/09): a flat OpenSTA session that
+reads the top's extraction and then a partition's (`read_spef -path`) gave the net from
+the top's driver to the partition's first clock buffer no wire delay at all. The partition
+timed alone shows 268/296 ps there. So `flat_timing.sh` and `interface_skew.sh` are
+optimistic on nets that cross the boundary, and their interface figures since runs/07 are
+not exact. This is not yet mended.
 
 The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction
 ECO is not started.
