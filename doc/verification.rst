@@ -250,9 +250,9 @@ Interface clock skew
 
 Boundary nets in the flat scripts
    ``flat_timing.sh`` and ``interface_skew.sh`` read the top's extraction, then each
-   partition's with ``read_spef -path``. In runs/09, a flat session read both extractions
-   in that way, and the net from the top's driver to a partition's first clock buffer
-   then had no wire delay at all. The partition timed alone shows 268/296 ps on it. So
-   both scripts are optimistic on nets that cross the boundary, and their figures for the
-   interface (flat setup and hold across it, and the skew) are not exact. This was seen
-   on one clock net, and it is not yet mended.
+   partition's with ``read_spef -path``. runs/09 reported that a flat session read in
+   that way gave the net from the top's driver to a partition's first clock buffer no
+   wire delay. On the rebuilt design (runs/10) it has its wire, 158/174 ps (early/late),
+   and a stitched extraction, in which each net that crosses the boundary is one
+   network, gave the same arrivals. The runs/09 observation, made on the balancing
+   trial's copies, is not explained.

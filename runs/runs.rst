@@ -270,3 +270,23 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 09
+   * - rebuild, sign-off 5
+     - partition (90a3bc8)
+     - GDS after closure ECO; ``signoff run``: SIGNOFF PASS, the figures of sign-off 4 to the last digit
+     - +0.090 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 436,153 um2 cells
+     - 10
+   * - rebuild, sign-off 7
+     - top (90a3bc8)
+     - GDS after closure ECO (flow: setup +0.375, hold +0.079); ``signoff run`` ended unfinished in the DRC decks, 26 checks passed, no verdict
+     - +0.375 (flow extraction)
+     - 0
+     - +0.079
+     - 0
+     - n/a
+     - n/a
+     - 10

@@ -29,9 +29,9 @@ project's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow, typical and fast corners | setup +0.090 ns, hold +0.019 ns (fast corner), both modes | partition sign-off 4 (runs/07) |
+| core clock, partition | 8.474 ns, 250 ps setup / 50 ps hold uncertainty, 5% OCV, slow, typical and fast corners | setup +0.090 ns, hold +0.019 ns (fast corner), both modes | partition sign-offs 4 and 5 (runs/07, runs/10) |
 | core clock, top | same | setup +0.327 ns (rst_n into the partitions), hold +0.079 ns (fast corner), both modes; the +1.292 ns quoted before was the recovery slack | top sign-off 6 (runs/09) |
-| flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast; the script loses the wire of nets that cross the boundary (runs/09), so paths across it are read optimistically | `scripts/flat_timing.sh` (runs/07) |
+| flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast; the same on the rebuilt design, whose boundary nets keep their wire (runs/10) | `scripts/flat_timing.sh` (runs/07, runs/10) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
 | output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
 | partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties) | partition sign-off 4 (size) |
@@ -59,17 +59,15 @@ Open, each in `signoff/pending` with its figure:
   (`make interface-balance-trial`, not in the build; runs/09) brings the partition's port
   registers from 327 to 100 ps. Both levels together still measured 404 and 423 ps. The
   partition's clock latency as the top's ECO counts it (the partition timed alone) and as
-  the flat analysis counts it differ by about 270 ps, mostly a boundary net's wire that
-  the flat scripts lose (below).
+  the flat analysis counts it differed by about 270 ps in that trial; the cause is not
+  found (runs/10).
 - The top's DRC deck of the latch-up rules LU.c and LU.c1. The sign-off command runs it
   flat; it stopped at the 180-minute time-out in sign-off 6. The tiled check stands in.
 
-Known weakness of the project's own flat scripts (runs/09): a flat OpenSTA session that
-reads the top's extraction and then a partition's (`read_spef -path`) gave the net from
-the top's driver to the partition's first clock buffer no wire delay at all. The partition
-timed alone shows 268/296 ps there. So `flat_timing.sh` and `interface_skew.sh` are
-optimistic on nets that cross the boundary, and their interface figures since runs/07 are
-not exact. This is not yet mended.
+runs/09 reported that the flat scripts (`read_spef -path` for each partition) lose the
+wire of nets that cross the boundary. Measured again on the rebuilt design (runs/10), they
+do not: the net into a partition's first clock buffer has its 158/174 ps, and one stitched
+extraction with each boundary net as a single network gave the same arrivals.
 
 The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction
 ECO is not started.
