@@ -22,8 +22,11 @@ and fast hold +0.079 ns on its own extraction, as before.
 Top sign-off 7 (``signoff run signoff/marapi_tdi.toml -j 8``, started 14:28): when this
 record was written (16:56), 26 checks had passed and the DRC decks were still running
 (the latch-up deck stops at the 180-minute time-out at patience 1). It has no verdict
-here; the session ended it unfinished. Sign-off 6 (runs/09) stays the top's last
-verdict.
+here; the session ended it unfinished at 17:08. Sign-off 6 (runs/09) stays the top's last
+verdict. The sign-off command (version 1.6) again ran the kit's latch-up deck (extra deck
+4, LU.c and LU.c1) flat on one core (its command line: run_mode=flat, threads=1); it had
+not ended after 2 h 29 min when the run was ended, so the tool row for the top's DRC
+stays.
 
 Own checks on the rebuilt layouts, with the sign-off runs' extractions:
 
