@@ -78,3 +78,10 @@ max = 576
 [[goal]]
 figure = "bench_output_latency_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: 4,790.40 x 1,901.34 um, four partitions in a row with
+# 40.32 um channels above the top logic strip.
+[[goal]]
+figure = "die_area_um2"
+min = 9108178
+max = 9108181

@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1,150.08 x 1,630.44 um, from 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 1875135
+max = 1875138
