@@ -11,13 +11,19 @@ for the plan, and each is fixed by the rules of the marapi-tdi Specification and
 Interface Specification. These cases were found by reading, before anything was run.
 Three more came from the RTL. R21 was found by reading the first three-lane accumulator
 before any bench run with three lanes, R22 by the first testbench runs, and R23 by the
-first placement of the partition. No
-requirement was eased.
+first placement of the partition. The late dark-level change had the same review, against
+the requirements, the specification's section Dark-level subtraction and the frozen RTL, by
+reading. It gave E1 to E5, which the specification and the Interface Specification now fix.
+No requirement was eased.
 
 The last column names the testbench run (workload, nodrift, extremes, backpressure400,
 backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
 run of the two-lane setting (lanes2, from ``make lanes2``), or the flow run that covers the
-case. The marapi-tdi Verification describes each run. Unless marked, the testbench runs use the product setting of three lanes.
+case. For E1 to E5 it names the change's testbench runs (dark_rows, dark_writes,
+dark_boundary, and the workload with offsets set), which run on the patched RTL and the
+ECO's netlist, or items of the ECO's sign-off. Every run of the frozen testbench also runs
+on the patched RTL, where all offsets stay 0 and every output must equal the frozen
+design's. The marapi-tdi Verification describes each run. Unless marked, the testbench runs use the product setting of three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +230,65 @@ case. The marapi-tdi Verification describes each run. Unless marked, the testben
        The beat pipeline of two stations keeps the first accepted beat, sampled at edge E,
        behind the partitions' release.
      - core_reset; twelve random starts of the RTL bench; gatesim at the top
+   * - E1
+     - DARK_OFFSET_1 is written with 300, 200 cycles before the start of line n. Under the
+       rule of drift and ROW_ENABLE (line m uses the values live at the start of line
+       m-1), row 1 of line n must still use 0, but the row writer uses the offsets while
+       line n arrives. Reading the shadow taken at the start of line n, it subtracts 300
+       one line early. Reading a copy taken like the phase generator's build copy, about
+       215 beats of the line use one generation and the rest another.
+     - serious
+     - DARK_OFFSET has a rule that one copy serves: line n uses the values live at its own
+       start. The partition copies live into a line copy when it takes the ``pix_sol``
+       beat, and that beat takes DARK_OFFSET_0 from live. A write taken in the same cycle
+       as the line start is used from the next line on. At the pins a write whose last
+       word comes at least 100 cycles before ``in_sol`` of line n is used by line n.
+     - dark_writes (writes 100 to 300 cycles before a start of line, and in the first
+       cycle after each reset ends, first line that uses them checked)
+   * - E2
+     - Subtracting at the bank write ports, lane a's pair is written one cycle after its
+       beat and lane b's two, with no row or line in the pending write. At beat 127 the
+       beat count already reads row 1, so columns 126, 127, 254 and 255 of every row take
+       the next row's offset (row 3 takes row 0's), and at a back-to-back line start the
+       last pairs take the next line's offsets. The neighbour's halo copy of the same
+       columns takes the right offset, so the boundary columns differ between the two
+       partitions.
+     - serious
+     - The row writer subtracts in the cycle in which it accepts the beat, on lane a,
+       lane b and the halo, with the offset of the beat's own row (three subtractors).
+       The hold registers and pending writes carry finished pixels. Every column held in
+       two partitions is then stored with the same value in both.
+     - dark_boundary (four different offsets, beats back to back across a line boundary,
+       columns 254 to 257 compared in partitions 0 and 1), dark_rows (a different offset
+       per row, pixels below, at and above it, lanes and halo, full drift)
+   * - E3
+     - A register after the subtractor delays beat 127's halo pair past ``row_done``, so
+       the tap fetch reads the pair in the cycle in which it is written. Holding
+       ``row_done`` back instead costs a cycle of the 20-cycle latency.
+     - minor
+     - The halo subtraction is combinational from the port register to the row-buffer
+       write port, and the change adds no cycle on any path. The latency table and the
+       576-cycle line stand.
+     - ECO sign-off of the partition (setup on the halo write path at the slow corner),
+       flat timing, workload with offsets set (``line_cycles`` at most 576,
+       ``output_latency_cycles`` at most 20, 17 expected)
+   * - E4
+     - The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port
+       registers of bits 4 to 15, and the sign-off configuration allows those inputs as
+       unread. A 12-bit offset needs bits 11 to 4, and the top's nets to those pins were
+       never timed, because the partition's view has no arc on them.
+     - minor
+     - The ECO adds the eight port registers beside the ``cfg_`` pins, the unread list
+       narrows to ``cfg_data[15:12]``, the partition's views are written again, and the
+       top's nets to these pins are timed flat.
+     - ECO sign-off at both levels, flat timing on the ECO databases, dark_rows (offsets
+       with bits 11 to 4 set)
+   * - E5
+     - About 150 added flops on one chain would put it 24% over the others, and
+       registers clocked from a clock gate about 1,000 um away miss the clock-slew limit
+       that the closure ECO met with leaf buffers.
+     - minor
+     - The change adds 104 flops, and the ECO stitches them into the four chains in
+       equal shares of 26. The offset registers get leaf buffers of their own beside
+       them, driven from the register block's clock gate.
+     - scan shift on the ECO's partition, clock-slew item of the ECO's partition sign-off

@@ -374,9 +374,9 @@ The port is write-only. Status is visible on the ``sts_`` pins.
      - DARK_OFFSET_0 to DARK_OFFSET_3
      - [11:0]
      - 0
-     - Dark level of stage rows 0 to 3, subtracted with saturation at 0 before
-       resampling. A planned late change, present from the dark-level ECO on. Before
-       it, these addresses have no effect.
+     - Dark level of stage rows 0 to 3 in [11:0], subtracted from every pixel of its
+       row with saturation at 0 before resampling. Bits [15:12] are ignored. Present
+       from the dark-level ECO on. In the frozen design these addresses have no effect.
    * - other
      -
      -
@@ -384,9 +384,10 @@ The port is write-only. Status is visible on the ``sts_`` pins.
      - No effect.
 
 The top forwards every write to 0x100 to 0x1FF, unfiltered, on the ``cfg_`` broadcast with
-``cfg_addr`` = address[7:0], and each partition decodes its own registers. ROW_ENABLE and
-DARK_OFFSET follow the generation rule of section Configuration and drift against the
-line.
+``cfg_addr`` = address[7:0], and each partition decodes its own registers from all eight
+address bits. Every write reaches the four partitions at the same edge, so they always hold
+the same ROW_ENABLE and DARK_OFFSET values. ROW_ENABLE and DARK_OFFSET take effect as given
+in section Configuration and drift against the line.
 
 .. list-table:: Status outputs
    :header-rows: 1
@@ -503,7 +504,8 @@ partition, except ``res_ready``.
    * - ``cfg_data``
      - in
      - 16
-     - Write data.
+     - Write data. Bits [11:0] are read from the dark-level ECO on, bits [3:0] before
+       it. Bits [15:12] are never read.
    * - ``res_valid``
      - out
      - 1
@@ -603,26 +605,54 @@ Where requests meet
    * - generations
      - A packet against a line start.
      - See section Configuration and drift against the line.
+   * - DARK_OFFSET
+     - A write and a ``pix_sol`` beat taken at the same edge by the partition's port
+       registers.
+     - The line that starts uses the old value, and the write is used from the next
+       line on.
+   * - halo column
+     - The two partitions that hold a column (240 to 271, 496 to 527, 752 to 783).
+     - Both subtract the same DARK_OFFSET value of the same generation and store the
+       same pixel, because the four partitions take every ``pix_`` beat and every
+       ``cfg_`` write at the same edge.
 
 Configuration and drift against the line
 ----------------------------------------
 
-Each partition keeps three generations of its drift and registers. Live values change when
-a packet is committed. The shadow is copied from live when the partition registers
+Each partition keeps three generations of its drift and ROW_ENABLE. Live values change
+when a packet is committed. The shadow is copied from live when the partition registers
 ``pix_sol``, and the phase generator copies the shadow into its build copy when it starts
 building the next line. Line m is therefore resampled with the values that were live at the
 start of line m-1.
 
-For a packet whose last word transfers at ``met_``, the outcome is as follows, with line n
-the line whose ``in_sol`` comes next.
+DARK_OFFSET has two copies, live and a line copy taken when the partition registers
+``pix_sol``, because only the row writer uses it and it does so while the line arrives.
+Line m is therefore written into the row buffers with the offsets that were live at its
+own start. At the partition's ports, a DARK_OFFSET write taken at edge w is used by the
+line whose ``pix_sol`` beat is taken at edge s if w <= s-1, and first by the next line if
+w = s. The ``pix_sol`` beat itself is subtracted with the same value as the rest of its
+line.
 
-- If the last word transfers at least 100 clk cycles before the ``in_sol`` beat of line n,
-  the packet is used first by line n+1.
-- If it transfers less than 100 cycles before that beat, it is used first by line n+1 or
-  by line n+2. The order is free, and the testbench does not send packets in this window.
+For a packet whose last word transfers at ``met_``, with line n the line whose ``in_sol``
+comes next, the first line that uses it is as follows.
 
-The same holds for a drift sample, for ROW_ENABLE and for DARK_OFFSET. A CLEAR write acts
-on the status pins when it is committed and does not depend on the line.
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - last word at least 100 clk cycles before the ``in_sol`` beat of line n
+     - less than 100 cycles before it
+   * - drift sample, ROW_ENABLE
+     - n+1
+     - n+1 or n+2
+   * - DARK_OFFSET
+     - n
+     - n or n+1
+
+In the last column either line can come first, and the testbench sends no packet in that
+window.
+A CLEAR write acts on the status pins when it is committed and does not depend on the
+line.
 
 Resets
 ======
@@ -663,7 +693,10 @@ beat is out of reset from E on.
 
 After a core reset, ``met_ready`` rises again once the write side has left reset and has
 seen the read side's release, so the metrology port's first access follows the same rule
-as after a metrology reset. A reset pulse on either pin, however short, resets both sides
+as after a metrology reset. A DARK_OFFSET write sent in that first access takes effect as
+given in section Configuration and drift against the line. Until it takes effect, the lines
+use offsets of 0 after a core reset, and after a metrology reset alone the values held
+before it. A reset pulse on either pin, however short, resets both sides
 of the FIFO, because each side's reset is asserted asynchronously by either pin.
 
 Output lines

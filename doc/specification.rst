@@ -564,7 +564,8 @@ build copy
 
 Line m is therefore resampled with the drift and registers that were live at the start of
 line m-1, and a sample takes effect at the second line start after it is committed. The
-same holds for ROW_ENABLE and, from the dark-level change on, for DARK_OFFSET. A packet is
+same holds for ROW_ENABLE. DARK_OFFSET follows a rule of its own, given in section
+Dark-level subtraction. A packet is
 committed within 40 cycles of its last word at the ``met_`` port (the Interface
 Specification, section Packets, gives the commit latency), which gives the window
 of section Configuration and drift against the line of that document.
@@ -939,7 +940,7 @@ the other domain's reset is never missed, and is released by its own synchronize
      - All lost. Line state waits for ``in_sol``, slots are free, busy bits clear.
      - Untouched.
    * - live drift and registers
-     - Drift 0 (shift, slope, offsets, steps), ROW_ENABLE = 0xF.
+     - Drift 0 (shift, slope, offsets, steps), ROW_ENABLE = 0xF, DARK_OFFSET 0.
      - Kept.
    * - statuses
      - ``sts_overflow``, ``sts_clamped`` and ``sts_line_cut`` cleared.
@@ -1036,23 +1037,194 @@ TopMetal1 pins.
 Dark-level subtraction
 ======================
 
-Sensor bring-up adds dark-level subtraction per stage row after sign-off. It is taken as a
-partition ECO, with the outline, the pins and the macro placement unchanged. The frozen
-design already forwards every write in the partition range, so the change needs no top
-logic.
+Sensor bring-up adds dark-level subtraction per stage row after sign-off. Four 12-bit
+offsets, one per stage row, are subtracted from every pixel before it is resampled. The
+change is taken as a partition ECO on the frozen database, with the outline, the pins and
+the macro placement unchanged. The frozen RTL stays as it is, and the change's RTL is a
+patch that the build applies to a copy. The top needs no new logic, because it already
+forwards every write in the partition range to all four partitions.
 
-Four 12-bit offsets, DARK_OFFSET_0 to DARK_OFFSET_3, are added at partition offsets 0x01 to
-0x04 (block addresses 0x101 to 0x104). They reset to 0 and follow the generation rule of
-every other register, so line m uses the values live at the start of line m-1. The row
-writer subtracts the offset of the pixel's stage row from every pixel it writes, lanes and
-halo alike, with saturation at 0:
+Function
+--------
+
+Pixel pix of any column in stage row r of input line n is replaced before resampling by
 
 .. code-block:: text
 
-   pix' = max(pix - DARK_OFFSET_r, 0)
+   pix' = max(pix - D_r, 0)
 
-Resampling then runs on pix'. Because the halo pixels are treated like the lanes, every
-column of a partition boundary sees the same values in both partitions. With every offset
-at 0 the function equals the frozen design's. Free area is left beside the row writer in
-the row-buffer channel for the four subtractors and registers. The ECO reports the
-instances it adds and changes.
+where D_r is DARK_OFFSET_r (0 to 4095) of the generation that line n uses (section
+Offset generation below). A pixel at or below D_r becomes 0. The value pix' takes the
+place of pix(g) in section Rounding for every column, so lane and halo pixels are treated
+alike. Columns beyond the ASIC's edges read 0 before and after the subtraction. With every
+offset at 0, pix' equals pix and every output line equals the frozen design's bit for bit.
+A row whose ROW_ENABLE bit is 0 still contributes 0.
+
+Registers
+---------
+
+.. list-table:: Dark-level registers
+   :header-rows: 1
+
+   * - block address
+     - ``cfg_addr``
+     - name
+     - bits
+     - reset
+   * - 0x101
+     - 0x01
+     - DARK_OFFSET_0
+     - [11:0]
+     - 0
+   * - 0x102
+     - 0x02
+     - DARK_OFFSET_1
+     - [11:0]
+     - 0
+   * - 0x103
+     - 0x03
+     - DARK_OFFSET_2
+     - [11:0]
+     - 0
+   * - 0x104
+     - 0x04
+     - DARK_OFFSET_3
+     - [11:0]
+     - 0
+
+A write takes ``cfg_data[11:0]``, and bits [15:12] are ignored. The partition decodes all
+eight bits of ``cfg_addr``, so writes to 0x105 to 0x1FF still have no effect. The top sends
+every write in the partition range on the one ``cfg_`` broadcast, which the four partitions
+register at the same edge, and no partition compares the address with its ``part_id``. A
+write therefore sets the offset of its row for all 1,024 columns, and the four partitions
+always hold the same values. There is no offset per partition.
+
+Offset generation
+-----------------
+
+Each partition keeps two copies of the four offsets, both in the register block.
+
+live
+   Written at the edge after the partition's port register takes the write. A write
+   taken at edge w is live from edge w+1.
+
+line copy
+   Copied from live at the edge after the partition's port register takes the ``pix_sol``
+   beat. For a line start taken at edge s, the copy is loaded at s+1.
+
+Line n uses the values live at its own start, for all 512 of its beats. Only the row
+writer uses the offsets, and it uses them while the line arrives, so this one copy serves.
+Drift and ROW_ENABLE keep their three generations, because the phase generator needs them
+a line ahead. The phase generator and its build copy are not changed.
+
+With s the edge at which the partition takes the ``pix_sol`` beat of line n and w the edge
+at which it takes a DARK_OFFSET write, the outcome is as follows.
+
+.. list-table:: A DARK_OFFSET write against a line start
+   :header-rows: 1
+
+   * - write taken at
+     - line n uses
+     - first line to use the write
+   * - w <= s-1
+     - the written value, from beat 0
+     - n
+   * - w = s (same cycle as the line start)
+     - the old value
+     - n+1
+   * - s+1 <= w
+     - the old value
+     - n+1 or later
+
+The ``pix_sol`` beat is accepted in the cycle that begins at s, before the copy is loaded,
+so it takes DARK_OFFSET_0 from live. Every later beat of the line takes its offset from the
+copy. Live at that cycle already holds every write taken up to s-1 and none taken at s,
+which is exactly what the copy receives at s+1.
+
+Note that a DARK_OFFSET write takes effect one line earlier than a drift sample or a
+ROW_ENABLE write committed at the same time. The window at the block's pins is given in
+the Interface Specification, section Configuration and drift against the line.
+
+A core reset sets live and the line copy to 0, and every line uses 0 until a write is
+taken. A metrology reset alone leaves both as they are. Both copies take the partition's
+synchronized core reset and sit behind the register block's clock gate, which is enabled
+by a register write and by a line start and is held open during reset.
+
+Subtraction in the row writer
+-----------------------------
+
+The row writer subtracts in the cycle in which it accepts a beat, that is the cycle that
+begins at the edge at which the port registers take the beat. It subtracts from
+``pix_lane_a``, ``pix_lane_b`` and ``pix_halo`` of the port registers, with three
+subtractors and one offset, that of the accepted beat's own row. For beat k of the line the
+row is k >> 7, and the ``pix_sol`` beat is row 0. The results go into the hold registers on
+an even beat, and into lane a's and lane b's pending writes and the halo write on an odd
+beat. The hold registers and pending writes thus carry finished pixels, and no later write
+needs to know its row or line.
+
+The subtraction must not be moved to the bank write ports. Lane a's pair is written one
+cycle after its beat and lane b's pair two cycles after, and by then the beat count of
+beat 127 already reads the next row. At a line start right after beat 511 the copy already
+holds the next line's offsets. The ingress may send beat 511 of line n and the ``pix_sol``
+beat of line n+1 in consecutive cycles when line n's spare cycles came earlier, and the two
+beats must then be subtracted with their own lines' offsets.
+
+A beat that is not accepted (past beat 511, or before the first ``in_sol`` after a reset) is
+neither subtracted nor written. When a line is cut, the pending writes of the abandoned row
+are dropped as before.
+
+Each halo pixel travels in the same beat as the lane pixel of its column in the owning
+partition. Because the four partitions take every ``pix_`` beat and every ``cfg_`` write at
+the same edge, both partitions subtract the same offset of the same generation, and every
+column held in two partitions (columns 240 to 271 around the boundary at 256, and likewise
+at 512 and 768) is stored with the same value in both partitions' row buffers.
+
+Timing
+------
+
+The halo pair of an odd beat is written in the cycle in which the beat is accepted, and
+``row_done`` of beat 127 comes with it. The halo subtraction is therefore combinational from
+the port register to the write port of the row-buffer bank, and no register may be added
+there. A register would write beat 127's halo pair in the cycle in which the tap fetch
+starts to read it, and holding ``row_done`` back a cycle would take one cycle of the
+latency margin. The lane paths end in the pending and hold registers, as before.
+
+The change adds no cycle on any path. The latency table of section Output path and
+latency, the 576-cycle line and the 20-cycle latency goal stand unchanged, and the
+workload run with offsets set gives the frozen figures (``line_cycles`` 576 and
+``output_latency_cycles`` 17 with three lanes). The halo write path, from the port
+register, the beat count and the offset copies through the subtractor to the bank's
+write data, is timed for setup at the slow corner by the ECO's sign-off.
+
+ECO
+---
+
+The change adds 104 flops: 48 live offsets, 48 in the line copy and the 8 port registers
+of ``cfg_data[11:4]``.
+
+The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port registers
+of bits 4 to 15, and the frozen sign-off configuration allows those inputs as unread. The
+ECO adds the port registers of bits 4 to 11 beside the ``cfg_`` pins, reset from the
+``rst_n`` port and clocked from the leaf net of the neighbouring ``cfg_`` port registers,
+so that their clock arrives with that of the other interface registers. Bits 12 to 15 stay
+unread, and the ECO's sign-off configuration allows those four inputs alone. The
+partition's timing and abstract views are written again, so the top sees arcs on
+``cfg_data[11:4]`` for the first time. The top's nets to those pins must meet the
+partition's input budget, and flat timing on the ECO databases checks them.
+
+The offset registers and the three subtractors are placed in the free area beside the row
+writer in the row-buffer channel, which keeps the halo path short. That area lies about
+1,000 um north of the register block's clock gate. Clocked straight from the gate, the new
+registers would miss the clock-slew limit, as the stray registers did before the closure
+ECO, so the ECO gives them leaf buffers of their own among them, driven from the gate's
+output.
+
+The ECO stitches the new flops into the partition's four chains in equal shares, 26 each,
+and puts each flop beside the nearest flop of its chain. The chains held 593 to 594 flops each before the
+change and stay within one flop of each other, well within the 10% balance rule. Every
+chain stays on clk.
+
+The ECO script prints, and writes into its report, every instance that it adds, removes,
+resizes (with the old and new master) and moves (with the distance), and every net that it
+reroutes, with the count of each kind. It stops if a macro, a pin or the outline differs
+from the frozen database. The run record of the ECO gives these counts.
