@@ -301,6 +301,30 @@ views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/eco.done
 	  > $(VIEWS)/tdi_partition_pins_south.txt
 
 
+# Layout pictures and cell counts of both levels' final databases
+PICTURES = $(FLOW_BUILD)/pictures
+PICTURE_PARTITION_DB ?= $(PARTITION_BUILD)/6_final.odb
+PICTURE_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+picture_shapes = PICTURE_DB=$(1) PICTURE_SHAPES=$(2) \
+  openroad -exit -no_init -no_splash -threads 1 $(PROJECT_ROOT)/scripts/picture_shapes.tcl > $(2).log 2>&1 && \
+  grep '^picture_shapes: ' $(2).log
+cell_count = COUNT_DB=$(1) openroad -exit -no_init -no_splash -threads 1 $(PROJECT_ROOT)/scripts/cell_count.tcl 2>&1 | \
+  grep '^cell_count: '
+
+.PHONY: pictures cell-count
+pictures:
+	@mkdir -p $(PICTURES)
+	$(call picture_shapes,$(PICTURE_PARTITION_DB),$(PICTURES)/tdi_partition.shapes)
+	$(call picture_shapes,$(PICTURE_TOP_DB),$(PICTURES)/marapi_tdi.shapes)
+	klayout -zz -rd shapes=$(PICTURES)/tdi_partition.shapes -rd png=$(PICTURES)/tdi_partition.png \
+	  -r $(PROJECT_ROOT)/flow/common/picture.py
+	klayout -zz -rd shapes=$(PICTURES)/marapi_tdi.shapes -rd child=$(PICTURES)/tdi_partition.shapes \
+	  -rd png=$(PICTURES)/marapi_tdi.png -r $(PROJECT_ROOT)/flow/common/picture.py
+
+cell-count:
+	@$(call cell_count,$(PICTURE_PARTITION_DB))
+	@$(call cell_count,$(PICTURE_TOP_DB))
+
 # Checks on a placed level: constraints in each mode, macros and supplies, then the
 # floorplan and scan targets
 flow_checks = for mode in func shift; do \
