@@ -290,3 +290,11 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 10
+
+Pictures
+--------
+
+``marapi_tdi.png`` and ``tdi_partition.png`` are generated files: ``make pictures`` draws
+them from the final databases of both levels with ``scripts/picture_shapes.tcl`` and
+``flow/common/picture.py``. The committed ones come from the rebuild of runs/11. Set
+``PICTURE_PARTITION_DB`` and ``PICTURE_TOP_DB`` to draw other databases.

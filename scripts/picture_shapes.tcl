@@ -52,6 +52,16 @@ foreach net [$block getNets] {
     continue
   }
   incr nets
+
+  # Tell the tree's trunk from the leaf nets that reach registers, gates and macros
+  set level trunk
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] in {sequential clock_gate macro}} {
+      set level leaf
+      break
+    }
+  }
+
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     $path_itr begin $wire
@@ -59,7 +69,7 @@ foreach net [$block getNets] {
       while {[$path_itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {![$shape isVia]} {
-          puts $out "wire [box_um [$shape getBox]]"
+          puts $out "wire $level [box_um [$shape getBox]]"
           incr segments
         }
       }
@@ -85,7 +95,7 @@ foreach net [$block getNets] {
   }
   foreach load $loads {
     if {$driver ne ""} {
-      puts $out "clock $driver $load"
+      puts $out "clock $level $driver $load"
       incr lines
     }
   }

@@ -11,7 +11,7 @@ width = int(globals().get("width", "900"))
 oversampling = 3
 
 styles = {
-    "logic": ("#cfcfcf", 0),
+    "logic": ("#bdbdbd", 0),
     "sequential": ("#3f78c0", 0),
     "buffer": ("#66b032", 0),
     "hold": ("#a66bd3", 0),
@@ -70,9 +70,9 @@ def read_shapes(path):
             elif fields[0] == "cell":
                 shapes["cells"].append((fields[1], um_box(fields[2:6])))
             elif fields[0] == "wire":
-                shapes["wires"].append(um_box(fields[1:5]))
+                shapes["wires"].append((fields[1], um_box(fields[2:6])))
             elif fields[0] == "clock":
-                shapes["clocks"].append([float(value) for value in fields[1:5]])
+                shapes["clocks"].append((fields[1], [float(value) for value in fields[2:6]]))
     return shapes
 
 
@@ -96,7 +96,7 @@ def add_text(cell, text, centre, height, back=True):
     cell.shapes(layers["label"]).insert(region)
 
 
-def fill_cell(cell, shapes, scale, children, label_size):
+def fill_cell(cell, shapes, scale, children, label_size, levels):
     die = shapes["die"]
     cell.shapes(layers["die"]).insert(die)
 
@@ -104,12 +104,16 @@ def fill_cell(cell, shapes, scale, children, label_size):
     for kind, box in shapes["cells"]:
         cell.shapes(layers[kind_style.get(kind, "logic")]).insert(box)
 
-    # Draw the clock nets at least a pixel wide
-    for box in shapes["wires"]:
+    # Draw the clock nets of the given levels at least a pixel wide
+    for level, box in shapes["wires"]:
+        if level not in levels:
+            continue
         grow_x = max(0.0, scale - box.width()) / 2
         grow_y = max(0.0, scale - box.height()) / 2
         cell.shapes(layers["clock"]).insert(box.enlarged(grow_x, grow_y))
-    for x1, y1, x2, y2 in shapes["clocks"]:
+    for level, (x1, y1, x2, y2) in shapes["clocks"]:
+        if level not in levels:
+            continue
         path = pya.DPath([pya.DPoint(x1, y1), pya.DPoint(x2, y2)], scale)
         cell.shapes(layers["clock"]).insert(path)
 
@@ -151,10 +155,11 @@ children = {}
 if "child" in globals():
     child_shapes = read_shapes(child)
     child_cell = layout.create_cell(child_shapes["name"])
-    fill_cell(child_cell, child_shapes, scale, {}, 9)
+    # Draw only the trunk of the partition's tree, since its leaf nets would hide its cells
+    fill_cell(child_cell, child_shapes, scale, {}, 9, ("trunk",))
     children[child_shapes["name"]] = (child_cell, child_shapes["die"])
 top = layout.create_cell(shapes["name"] + "_picture")
-fill_cell(top, shapes, scale, children, 15)
+fill_cell(top, shapes, scale, children, 15, ("trunk", "leaf"))
 add_legend(top, shapes["die"], scale)
 
 # Paint the layers in this order, each over the ones before it
@@ -176,10 +181,10 @@ for name in order:
     props.fill_color = int(color[1:], 16)
     props.frame_color = int(color[1:], 16)
     props.dither_pattern = 1 if hollow else 0
-    props.width = 2 if name in ("macro_edge", "block_edge") else 1
+    props.width = 2 * oversampling if name in ("macro_edge", "block_edge") else 1
     view.insert_layer(view.end_layers(), props)
 
 box = top.dbbox().enlarged(scale * 4, scale * 4)
 height = int(width * box.height() / box.width())
-view.save_image_with_options(png, width, height, 0, oversampling, 0, box, False)
+view.save_image_with_options(png, width, height, 1, oversampling, 0, box, False)
 print("picture: %s, %d x %d px" % (png, width, height))
