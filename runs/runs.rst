@@ -290,6 +290,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 10
+   * - cell count
+     - both levels (rebuild of ba5c55a); partition synthesis at 2 and 3 lanes
+     - synthesis, placed, clock tree and final databases counted by kind
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 30,610 cells final (19,714 and 25,687 synthesized at 2 and 3 lanes); top 8,430
+     - 11
 
 Pictures
 --------

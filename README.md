@@ -39,8 +39,8 @@ project's scripts.
 | flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast; the same on the rebuilt design, whose boundary nets keep their wire (runs/10) | `scripts/flat_timing.sh` (runs/07, runs/10) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
 | output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
-| partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties) | partition sign-off 4 (size) |
-| top cells | at most 28,000 | 5,936 besides the four partitions | top synthesis (flow) |
+| partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties); 30,610 in the final database | partition sign-off 4 (size); `scripts/cell_count.tcl` (runs/11) |
+| top cells | at most 28,000 | 5,936 besides the four partitions; 8,430 in the final database | top synthesis (flow); `scripts/cell_count.tcl` (runs/11) |
 | partition utilization | 53% | 53.4% placed, 56.4% routed | flow; partition sign-off 4 (placement) |
 | outline | about 2.5:1, long side south | die 4,790.40 x 1,901.34 um (2.52:1); partition 1,150.08 x 1,630.44 um | floorplan |
 | channels between partitions | at most 50 um | 40.32 um | floorplan |
@@ -95,6 +95,7 @@ only its `SIGNOFF PASS` counts as signed off.
 | `make interface-balance-trial` | the balancing ECO of runs/09 on copies of both routed levels (`BALANCE_TRIAL_DIR`, default `build/balance_trial`), ending with the interface skew; not part of the build (hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make partition-eco`, `make top-eco`, `make views` | flow stages, the closure ECOs and the hand-off views |
+| `make pictures`, `make cell-count` | layout pictures of both final databases in `build/pictures/`, and their cells counted by kind (runs/11) |
 
 `build/` holds every result; point it at a scratch folder (`ln -s /scratch/marapi build`)
 before the first run.
