@@ -290,3 +290,21 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 10
+   * - cell count
+     - both levels (rebuild of ba5c55a); partition synthesis at 2 and 3 lanes
+     - synthesis, placed, clock tree and final databases counted by kind
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 30,610 cells final (19,714 and 25,687 synthesized at 2 and 3 lanes); top 8,430
+     - 11
+
+Pictures
+--------
+
+``marapi_tdi.png`` and ``tdi_partition.png`` are generated files: ``make pictures`` draws
+them from the final databases of both levels with ``scripts/picture_shapes.tcl`` and
+``flow/common/picture.py``. The committed ones come from the rebuild of runs/11. Set
+``PICTURE_PARTITION_DB`` and ``PICTURE_TOP_DB`` to draw other databases.
