@@ -10,6 +10,7 @@ LEVELS := tdi_partition marapi_tdi
 all: test
 
 include flow/flow.mk
+include eco/eco.mk
 
 # Function checks at both levels: lock, design rules, bench, coverage, mutants
 function:
