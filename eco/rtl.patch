@@ -1,5 +1,5 @@
 diff --git a/rtl/register_block.sv b/rtl/register_block.sv
-index 50c39c9..3b60c07 100644
+index 50c39c9..22c7510 100644
 --- a/rtl/register_block.sv
 +++ b/rtl/register_block.sv
 @@ -16,7 +16,9 @@ module register_block (
@@ -8,21 +8,20 @@ index 50c39c9..3b60c07 100644
    output logic [3:0]        shadow_step,
 -  output logic [3:0]        shadow_row_enable
 +  output logic [3:0]        shadow_row_enable,
-+  output logic [11:0]       sol_dark_offset,
++  output logic [3:0][11:0]  live_dark_offset,
 +  output logic [3:0][11:0]  line_dark_offset
  );
  
    logic              gated_clk;
-@@ -29,6 +31,8 @@ module register_block (
+@@ -29,6 +31,7 @@ module register_block (
    logic [3:0]        live_row_enable;
    logic              commit;
    logic              enable_write;
 +  logic [3:0]        dark_write;
-+  logic [3:0][11:0]  live_dark_offset;
  
    // Clock the registers only for a write or a line start
    clock_gate u_clock_gate (
-@@ -41,6 +45,10 @@ module register_block (
+@@ -41,6 +44,10 @@ module register_block (
  
    assign commit = drift_valid & (drift_row == 2'd3);
    assign enable_write = cfg_valid & (cfg_address == 8'h00);
@@ -33,7 +32,7 @@ index 50c39c9..3b60c07 100644
  
    // Stage drift rows 0 to 2
    always_ff @(posedge gated_clk or negedge rst_n) begin
-@@ -77,6 +85,22 @@ module register_block (
+@@ -77,6 +84,19 @@ module register_block (
      end
    end
  
@@ -50,13 +49,10 @@ index 50c39c9..3b60c07 100644
 +    end
 +  end
 +
-+  // Serve the pix_sol beat from live
-+  assign sol_dark_offset = live_dark_offset[0];
-+
    // Copy live values at each line start
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -92,4 +116,15 @@ module register_block (
+@@ -92,4 +112,15 @@ module register_block (
      end
    end
  
@@ -157,14 +153,14 @@ index fc0ffcf..e61818d 100644
          write_enable[bank] = 1'b1;
          write_address[bank] = pending_a.address;
 diff --git a/rtl/tdi_partition.sv b/rtl/tdi_partition.sv
-index 34b501d..3c96832 100644
+index 34b501d..c0bbf11 100644
 --- a/rtl/tdi_partition.sv
 +++ b/rtl/tdi_partition.sv
 @@ -57,6 +57,8 @@ module tdi_partition
    logic [3:0][11:0]  shadow_slope;
    logic [3:0]        shadow_step;
    logic [3:0]        shadow_row_enable;
-+  logic [11:0]       sol_dark_offset;
++  logic [3:0][11:0]  live_dark_offset;
 +  logic [3:0][11:0]  line_dark_offset;
    logic              build_request;
    logic [1:0]        build_row;
@@ -175,7 +171,7 @@ index 34b501d..3c96832 100644
      .shadow_step       (shadow_step),
 -    .shadow_row_enable (shadow_row_enable)
 +    .shadow_row_enable (shadow_row_enable),
-+    .sol_dark_offset   (sol_dark_offset),
++    .live_dark_offset  (live_dark_offset),
 +    .line_dark_offset  (line_dark_offset)
    );
  
@@ -184,7 +180,7 @@ index 34b501d..3c96832 100644
      .pix_lane_a       (pix_lane_a_q),
      .pix_lane_b       (pix_lane_b_q),
      .pix_halo         (pix_halo_q),
-+    .sol_dark_offset  (sol_dark_offset),
++    .sol_dark_offset  (live_dark_offset[0]),
 +    .line_dark_offset (line_dark_offset),
      .line_start       (line_start),
      .line_keep        (line_keep),
