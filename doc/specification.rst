@@ -1202,6 +1202,26 @@ ECO
 The change adds 104 flops: 48 live offsets, 48 in the line copy and the 8 port registers
 of ``cfg_data[11:4]``.
 
+.. list-table:: Registers added by the change
+   :header-rows: 1
+
+   * - registers
+     - instance in the partition
+     - flops
+   * - live DARK_OFFSET_0 to DARK_OFFSET_3
+     - ``u_register_block.live_dark_offset``
+     - 48
+   * - line copy
+     - ``u_register_block.line_dark_offset``
+     - 48
+   * - port registers of ``cfg_data[11:4]``
+     - ``cfg_data_q[4]`` to ``cfg_data_q[11]``
+     - 8
+
+The offset select and the three subtractors are logic of ``u_row_writer``. The flow's
+synthesis of the patched partition gives 26,148 cells and 2,593 flops, against 25,687
+cells and 2,489 flops for the frozen RTL, so the change adds 461 cells, 104 of them flops.
+
 The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port registers
 of bits 4 to 15, and the frozen sign-off configuration allows those inputs as unread. The
 ECO adds the port registers of bits 4 to 11 beside the ``cfg_`` pins, reset from the
