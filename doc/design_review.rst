@@ -19,9 +19,9 @@ No requirement was eased.
 The last column names the testbench run (workload, nodrift, extremes, backpressure400,
 backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
 run of the two-lane setting (lanes2, from ``make lanes2``), or the flow run that covers the
-case. For E1 to E5 it names the change's testbench runs (dark_rows, dark_writes,
-dark_boundary, and the workload with offsets set), which run on the patched RTL and the
-ECO's netlist, or items of the ECO's sign-off. Every run of the frozen testbench also runs
+case. For E1 to E5 it names the change's two testbench runs (dark_rows, which is also the
+workload with offsets set, and dark_writes), which run on the patched RTL and the ECO's
+netlist, or items of the ECO's sign-off. Every run of the frozen testbench also runs
 on the patched RTL, where all offsets stay 0 and every output must equal the frozen
 design's. The marapi-tdi Verification describes each run. Unless marked, the testbench runs use the product setting of three lanes.
 
@@ -258,8 +258,8 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
        lane b and the halo, with the offset of the beat's own row (three subtractors).
        The hold registers and pending writes carry finished pixels. Every column held in
        two partitions is then stored with the same value in both.
-     - dark_boundary (four different offsets, beats back to back across a line boundary,
-       columns 254 to 257 compared in partitions 0 and 1), dark_rows (a different offset
+     - dark_writes (four different offsets, beats back to back across a line boundary,
+       columns 254 to 257 read through both partitions' copies), dark_rows (a different offset
        per row, pixels below, at and above it, lanes and halo, full drift)
    * - E3
      - A register after the subtractor delays beat 127's halo pair past ``row_done``, so
@@ -270,7 +270,7 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
        write port, and the change adds no cycle on any path. The latency table and the
        576-cycle line stand.
      - ECO sign-off of the partition (setup on the halo write path at the slow corner),
-       flat timing, workload with offsets set (``line_cycles`` at most 576,
+       flat timing, dark_rows (``line_cycles`` at most 576,
        ``output_latency_cycles`` at most 20, 17 expected)
    * - E4
      - The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port
