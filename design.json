@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=met_reset",
       "+test=lost_beat",
-      "+test=line_step"
+      "+test=line_step",
+      "+test=back_to_back"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,9 @@ OP_END = 0x0F
 OP_CONFIG = 0x10
 
 FLAG_FIGURES = 0x01
+FLAG_GOALS = 0x02
+FLAG_CUT_THROUGH = 0x04
+FLAG_CLEAR_BOUND = 0x08
 
 STS_OVERFLOW = 0
 STS_CLAMPED = 1
@@ -150,7 +153,7 @@ def line_cut_flag(c, allowed, clear_bits=3):
 # Runs
 
 def case_workload():
-    c = Case('workload', FLAG_FIGURES)
+    c = Case('workload', FLAG_FIGURES | FLAG_CUT_THROUGH)
     c.op(allow(1 << STS_CLAMPED))
     c.met(drift(mag=1792), wait=True)
     c.idle(150)
@@ -324,6 +327,15 @@ def case_core_reset():
     c.idle(120)
     for n in range(7):
         c.line(720 + n, kind=3 if n == 2 else 0)
+
+    # start of line at edge E-1 with a whole line behind it; both must be dropped
+    c.op('idle', 30)
+    c.op('core_reset', 4, 60, 120, 0, 0x44)
+    c.op('beats', 0x44, 0, 1, 511, False, 0)
+    c.idle(70)
+    c.cycles += 545
+    for n in range(8):
+        c.line(730 + n, kind=0 if n % 2 else 2)
     c.op(expect(STS_OVERFLOW, 0, 0))
     c.op(expect(STS_CLAMPED, 0, 0))
     c.cuts = [7]
@@ -426,9 +438,32 @@ def case_line_step():
     return c
 
 
+def case_back_to_back():
+    c = Case('back_to_back', FLAG_GOALS | FLAG_CLEAR_BOUND)
+    c.op(allow(1 << STS_CLAMPED))
+    c.met(drift(mag=1792, steps=0b0001), wait=True)
+    c.idle(150)
+
+    # The spare cycles come before row 3, so row 3 runs straight into the next line's row 0
+    # and the slot clear has no slack. Row 0 always steps, so the opened slot takes its
+    # first sums 133 cycles after its line start.
+    samples = {3: drift(shift=-300, yaw=90, mag=-1792, steps=0b0011),
+               7: drift(shift=200, yaw=-50, mag=1792, steps=0b1011, noise=5),
+               11: drift(mag=-1792, steps=0b0001)}
+    for n in range(16):
+        events = {384: [('idle', 64)]}
+        if n in samples:
+            events[60] = [met_op(c, samples[n])]
+        c.line(1100 + n, kind=(0, 2, 3)[n % 3], events=events, period=None)
+        c.cycles += 64
+    c.op(expect(STS_OVERFLOW, 0, 0))
+    c.end()
+    return c
+
+
 CASES = [case_workload, case_nodrift, case_extremes, case_backpressure400,
          case_backpressure_long, case_midline_writes, case_core_reset, case_met_reset,
-         case_lost_beat, case_line_step]
+         case_lost_beat, case_line_step, case_back_to_back]
 
 
 # Serialisation
@@ -451,9 +486,10 @@ def encode_op(op, tag):
     if name == 'met_wait_words':
         return (OP_MET_WAIT_WORDS << 56) | op[1]
     if name == 'core_reset':
-        _, hold, assert_phase, release_phase, garbage = op
+        _, hold, assert_phase, release_phase, garbage = op[:5]
+        early = op[5] if len(op) > 5 else 0
         return (OP_CORE_RESET << 56) | (hold << 32) | (assert_phase << 24) \
-            | (release_phase << 16) | garbage
+            | (release_phase << 16) | (early << 8) | garbage
     if name == 'sts_allow':
         return (OP_STS_ALLOW << 56) | op[1]
     if name == 'expect_sts':

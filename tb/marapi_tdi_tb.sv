@@ -12,6 +12,9 @@ module marapi_tdi_tb;
   localparam int RESET_GRACE = 560;
   localparam int LINE_CYCLES_GOAL = 576;
   localparam int LATENCY_GOAL = 20;
+  localparam int COMMIT_CYCLES = 40;
+  localparam int CUT_THROUGH_CYCLES = 128;
+  localparam int CLEAR_BOUND_CYCLES = 167;
   localparam realtime DRIVE_DELAY = 1.0;
 
   localparam logic [7:0] OP_BEATS = 8'h01;
@@ -132,6 +135,9 @@ module marapi_tdi_tb;
   int line_cycles = 0;
   int latency_max = 0;
   int previous_sol_out = -1;
+  int first_beat_cycle = 0;
+  logic framer_stalled = 1'b0;
+  int west_span_max = 0;
 
   localparam logic [1:0] SEEN_NONE = 2'd0;
   localparam logic [1:0] SEEN_PARTIAL = 2'd1;
@@ -369,7 +375,7 @@ module marapi_tdi_tb;
   endtask
 
   task automatic core_reset(input int hold, input int assert_phase, input int release_phase,
-                            input logic garbage);
+                            input logic garbage, input logic [7:0] early_seed);
     realtime edge_time;
     edge_time = $realtime;
     #(DRIVE_DELAY);
@@ -389,6 +395,14 @@ module marapi_tdi_tb;
     end
     #(edge_time + period_ns * release_phase / 256.0 - $realtime);
     rst_n = 1'b1;
+
+    // Offer beat 0 of a whole line at edge E-1, where the line logic is still in reset
+    if (early_seed != 8'd0) begin
+      in_valid = 1'b1;
+      in_sol = 1'b1;
+      in_data = beat_data({8'h00, early_seed}, 4'd0, 0);
+      $display("[cycle %0d] start of line offered at edge E-1, must be dropped", cycle);
+    end
     @(posedge clk);
     $display("[cycle %0d] rst_n released, first accepted edge next", cycle);
   endtask
@@ -441,7 +455,7 @@ module marapi_tdi_tb;
           while (met_active != group || met_words < int'(op[31:0])) idle_cycle();
         end
         OP_CORE_RESET: begin
-          core_reset(int'(op[47:32]), int'(op[31:24]), int'(op[23:16]), op[0]);
+          core_reset(int'(op[47:32]), int'(op[31:24]), int'(op[23:16]), op[0], op[15:8]);
         end
         OP_STS_ALLOW: begin
           sts_allowed = op[2:0];
@@ -478,14 +492,14 @@ module marapi_tdi_tb;
   //   in increasing line order, with out_sol on beat 0 only and valid/data held under a stall;
   //   the exact set of output lines that leave, from the model (line starts, cut and priming
   //   lines, resets) and from the slot busy rule evaluated on the observed out_ timing;
-  //   sts_overflow, sts_clamped and sts_line_cut only where the case allows them, rising and
-  //   clearing where it expects; out_valid low during a core reset, met_ready low during either reset;
-  //   metrology packets complete at least 100 cycles before the next line start.
-  // Not checked: internal pipeline timing other than the two figures, ingress beats dropped
-  //   one cycle before the first accepted edge (no visible effect), scan, the status
-  //   bits for drift samples that lie exactly at a clamp limit, a status set and its CLEAR
-  //   in the same cycle, and the cycles at which beats leave beyond the two figures (the
-  //   framer may see out_valid fall between beats of a line).
+  //   sts_overflow and sts_line_cut rising exactly two edges after the start of line that sets
+  //   them, sts_clamped rising and CLEAR acting within the commit time of a metrology word,
+  //   and each status only where the case allows it; out_valid low during a core reset,
+  //   met_ready low during either reset; metrology packets complete at least 100 cycles
+  //   before the next line start; the bench's own line period.
+  // Not checked: internal pipeline timing beyond the figures the run flags select, scan, the
+  //   status bits for drift samples that lie exactly at a clamp limit, a status set and its
+  //   CLEAR in the same cycle, and the cycles at which beats leave beyond those figures.
 
   // Output monitor
   function automatic int first_candidate(input logic [63:0] mask);
@@ -510,6 +524,94 @@ module marapi_tdi_tb;
 
   always @(negedge met_rst_n) begin
     any_resets++;
+  end
+
+  // Status timing
+  // A start of line sampled at edge t sets sts_overflow or sts_line_cut at edge t+2. A status
+  // seen at edge x was registered at edge x-1, so a rise seen at x belongs to a start at x-3.
+  // sts_clamped rises and every CLEAR acts within the commit time of the last metrology word.
+  int high_edges = 0;
+  logic line_started = 1'b0;
+  int line_beats = 0;
+  bit cut_edges [int];
+  bit counted_edges [int];
+  logic [2:0] sts_history [int];
+  logic [2:0] sts_before = 3'b000;
+  int met_word_cycle = -1000;
+  int status_resets_seen = 0;
+  int commit_max = 0;
+  int start_cycle = 0;
+
+  always @(negedge rst_n) begin
+    high_edges = 0;
+  end
+
+  always @(posedge met_clk) begin
+    if (met_valid && met_ready && rst_n && met_rst_n) begin
+      met_word_cycle = int'(cycle);
+    end
+  end
+
+  always @(posedge clk) begin
+    logic [2:0] status;
+    logic [2:0] rose;
+    logic [2:0] fell;
+    int since;
+    string names [3] = '{"sts_overflow", "sts_clamped", "sts_line_cut"};
+
+    // Follow the ingress rules
+    high_edges = rst_n ? high_edges + 1 : 0;
+    if (high_edges < 2) begin
+      line_started = 1'b0;
+      line_beats = 0;
+    end else if (in_valid && in_sol) begin
+      if (line_started && line_beats < 512) begin
+        cut_edges[int'(cycle)] = 1'b1;
+      end else if (line_started) begin
+        counted_edges[int'(cycle)] = 1'b1;
+
+        // Hold the cases to the line period. A whole line that ends sooner could start the
+        // next one while the phase generator still builds from its copy of the shadow.
+        if (int'(cycle) - start_cycle < LINE_CYCLES_GOAL) begin
+          fail($sformatf("the bench started a line %0d cycles after a whole line, below the line period",
+                         int'(cycle) - start_cycle));
+        end
+      end
+      line_started = 1'b1;
+      start_cycle = int'(cycle);
+      line_beats = 1;
+    end else if (in_valid && line_started && line_beats < 512) begin
+      line_beats++;
+    end
+
+    // Judge each change of a status pin
+    status = {sts_line_cut, sts_clamped, sts_overflow};
+    sts_history[int'(cycle)] = status;
+    if (running && rst_n && status_resets_seen == core_resets) begin
+      rose = status & ~sts_before;
+      fell = sts_before & ~status;
+      since = int'(cycle) - 1 - met_word_cycle;
+      if (rose[0] && !counted_edges.exists(int'(cycle) - 3)) begin
+        fail("sts_overflow rose without a counted start of line two edges before");
+      end
+      if (rose[2] && !cut_edges.exists(int'(cycle) - 3)) begin
+        fail("sts_line_cut rose without a cutting start of line two edges before");
+      end
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        if ((rose[bit_index] && bit_index == 1) || fell[bit_index]) begin
+          if (since > COMMIT_CYCLES) begin
+            fail($sformatf("%s changed %0d cycles after the last metrology word", names[bit_index], since));
+          end else if (since > commit_max) begin
+            commit_max = since;
+          end
+        end
+      end
+      if (cut_edges.exists(int'(cycle) - 3) && reset_after(int'(cycle) - 3) < 0 && !status[2]) begin
+        fail($sformatf("sts_line_cut not set two edges after the cutting start at edge %0d", int'(cycle) - 3));
+      end
+    end
+    status_resets_seen = core_resets;
+    sts_before = status;
   end
 
   always @(posedge clk) begin
@@ -542,6 +644,9 @@ module marapi_tdi_tb;
       held = out_valid && !out_ready;
       held_sol = out_sol;
       held_data = out_data;
+      if (!out_ready) begin
+        framer_stalled = 1'b1;
+      end
 
       if (out_valid && out_ready) begin
         if (out_sol) begin
@@ -560,6 +665,8 @@ module marapi_tdi_tb;
           end
           out_beat = 0;
           in_line = 1'b1;
+          first_beat_cycle = int'(cycle);
+          framer_stalled = !out_ready;
           primary = first_candidate(candidates);
           primary_errors = 0;
         end else if (!in_line) begin
@@ -593,6 +700,21 @@ module marapi_tdi_tb;
           end
           candidates = remaining;
           out_beat = out_beat + 1;
+
+          // Partition 0's pairs by cut-through
+          if (beat == 127 && !framer_stalled) begin
+            if (int'(cycle) - first_beat_cycle > west_span_max) begin
+              west_span_max = int'(cycle) - first_beat_cycle;
+            end
+            if (run_flags[2] && int'(cycle) - first_beat_cycle != CUT_THROUGH_CYCLES - 1) begin
+              fail($sformatf("beats 0 to 127 took %0d cycles with the framer ready, not %0d",
+                             int'(cycle) - first_beat_cycle + 1, CUT_THROUGH_CYCLES));
+            end
+            if (run_flags[3] && int'(cycle) - first_beat_cycle > CLEAR_BOUND_CYCLES - 1) begin
+              fail($sformatf("beats 0 to 127 took %0d cycles with the framer ready, more than %0d",
+                             int'(cycle) - first_beat_cycle + 1, CLEAR_BOUND_CYCLES));
+            end
+          end
           if (beat == 511) begin
             in_line = 1'b0;
             entry = first_candidate(remaining);
@@ -627,6 +749,9 @@ module marapi_tdi_tb;
     previous_sol_out = first_edge[entry];
     $display("[cycle %0d] output line %0d matches the model, latency %0d cycles", cycle,
              output_line, latency);
+    if (run_flags[1] && latency > LATENCY_GOAL) begin
+      fail($sformatf("output line %0d latency %0d cycles, goal %0d", output_line, latency, LATENCY_GOAL));
+    end
   endtask
 
   // Keep rule and the set of lines that left
@@ -675,6 +800,10 @@ module marapi_tdi_tb;
         end else if (leave_edge[holder] > decision + KEEP_WINDOW) begin
           verdict = "lost, slot busy";
           lost++;
+          if (!sts_history.exists(decision + 3) || !sts_history[decision + 3][0]) begin
+            fail($sformatf("sts_overflow not set two edges after the start of line %0d, which lost output line %0d",
+                           int'(line_table[i][15:8]), output_line));
+          end
           if (observed[i] != SEEN_NONE) begin
             fail($sformatf("output line %0d left although output line %0d still held its slot",
                            output_line, line_table[holder][7:0]));
@@ -759,6 +888,11 @@ module marapi_tdi_tb;
     check_outputs();
     $display("%s: %0d output lines checked, latency max %0d cycles, line period max %0d cycles",
              test_name, line_count, latency_max, line_cycles);
+    $display("%s: beats 0 to 127 took at most %0d cycles, statuses changed at most %0d cycles after a metrology word",
+             test_name, west_span_max + 1, commit_max);
+    if (run_flags[1] && line_cycles > LINE_CYCLES_GOAL) begin
+      fail($sformatf("line period %0d cycles, goal %0d", line_cycles, LINE_CYCLES_GOAL));
+    end
     if (run_flags[0]) begin
       $display("FIGURE line_cycles %0d", line_cycles);
       $display("FIGURE output_latency_cycles %0d", latency_max);
