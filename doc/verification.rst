@@ -12,7 +12,7 @@ project cover what the command does not.
 Testbench runs
 ==============
 
-The testbench has ten runs, selected by ``+test=NAME``. Each run checks the exact set of
+The testbench has eleven runs, selected by ``+test=NAME``. Each run checks the exact set of
 output lines that must leave, every beat of those lines, the line order and the status
 pins. Unless noted, the runs use the product setting of three resampler lanes.
 
@@ -25,7 +25,8 @@ pins. Unless noted, the runs use the product setting of three resampler lanes.
    * - workload
      - Sixteen lines at the 576-cycle line period with all 512 beats back to back, at full
        drift (slope +28/1024, then -28/1024), with a drift sample in every line. It
-       prints the bench figures ``line_cycles`` and ``output_latency_cycles``.
+       prints the bench figures ``line_cycles`` and ``output_latency_cycles``, and
+       partition 0's 128 pairs of every line must leave in 128 consecutive cycles.
    * - nodrift
      - Lines without drift, with one-cycle gaps inside two of them. No status may be set.
    * - extremes
@@ -44,7 +45,9 @@ pins. Unless noted, the runs use the product setting of three resampler lanes.
    * - core_reset
      - A core reset in row 1 with a drift packet cut after two words, beats without a
        start of line after it, a short reset pulse between lines, and an ``in_sol`` beat
-       and a packet in the first cycle after each reset.
+       and a packet in the first cycle after each reset. A third reset offers a start of
+       line at edge E-1 with the other 511 beats of a whole line behind it. All of it must
+       be dropped, so the next start of line is the priming line.
    * - met_reset
      - Metrology resets at varied phases and lengths in mid-packet, with orphan payload
        words and a header offered in the first cycle after each reset.
@@ -55,21 +58,53 @@ pins. Unless noted, the runs use the product setting of three resampler lanes.
    * - line_step
      - Along-scan line steps changing from line to line, including an output line with no
        contribution (it must read 0) and one with eight.
+   * - back_to_back
+     - Sixteen lines at the 576-cycle period whose 64 spare cycles come before row 3, so
+       that row 3 runs straight into the next line's row 0 and the slot clear has no
+       slack (the marapi-tdi Specification, section Slot clear on open). Row 0 always
+       steps, so each opened slot takes its first sums 133 cycles after its line start.
+       Every line must meet the latency and line period goals, and partition 0's 128
+       pairs must leave within 167 cycles, at full drift of both signs.
 
-The workload run of ``signoff run --only design,bench`` at commit d62d887 gave:
+The status pins are held to the Interface Specification, section Registers, in every run.
+The testbench follows the ingress rules itself. ``sts_overflow`` and ``sts_line_cut`` must
+rise exactly two edges after the edge that samples the start of line setting them, and at
+no other edge. Every line lost to a busy slot must show ``sts_overflow`` at that edge.
+``sts_clamped`` may rise, and a CLEAR may act, only within the 40-cycle commit time after
+a metrology word. In the runs the statuses changed at most 10 cycles after the word. The
+testbench also checks that its own cases keep the 576-cycle line period for every line
+that is not cut.
+
+The runs of ``signoff run --only bench,coverage,mutants`` on 2026-12-22 at commit aed2e68
+gave these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - run
      - goal
      - measured
    * - ``line_cycles``
+     - workload
      - at most 576
      - 576
    * - ``output_latency_cycles``
+     - workload
      - at most 20
      - 17
+   * - output latency
+     - back_to_back
+     - at most 20
+     - 19
+   * - partition 0's 128 pairs
+     - workload
+     - 128 cycles
+     - 128
+   * - partition 0's 128 pairs
+     - back_to_back
+     - at most 167 cycles
+     - 167
 
 Reference model and cases
 =========================
@@ -95,7 +130,10 @@ Mutants and coverage
 ====================
 
 ``make function`` runs the sign-off command with lock, design rules, bench, coverage and
-mutants at both levels. The partition is tested through the top-level testbench.
+mutants at both levels. The partition is tested through the top-level testbench. The
+figures below come from ``signoff run signoff/tdi_partition.toml -j 4 --only
+bench,coverage,mutants`` and the same for ``signoff/marapi_tdi.toml``, run on 2026-12-22
+at commit aed2e68.
 
 .. list-table:: Function checks, 4 cores
    :header-rows: 1
@@ -106,12 +144,140 @@ mutants at both levels. The partition is tested through the top-level testbench.
      - result
    * - ``tdi_partition``
      - 28 of 30, 17 of 20
-     - passed, 163 s
+     - passed, mutants 153 s
    * - ``marapi_tdi``
      - 28 of 30, 15 of 20 at three lanes
-     - passed, 526 s
+     - passed, mutants 556 s
 
-Coverage passes at both levels, with at least 90% of lines and 90% of branches covered.
+Before the back_to_back run the same draw left the partition at 27 of 30. Coverage passes
+at both levels, with at least 90% of lines and 90% of branches covered. The eleven runs
+simulate in 1.6 s together, of which back_to_back takes 0.13 s, so the bench check stays
+at about 40 s, most of it the build.
+
+Survivors and their answers
+---------------------------
+
+Each survivor of the two draws was read against the RTL and the specification. A survivor
+that legal input can reach has a directed case. Where it can't be reached, the reason is
+given, and a testbench check is named where the condition is visible at the pins. The
+testbench may not reach inside the design, so a condition on internal state alone has no
+testbench assertion.
+
+.. list-table:: Partition draw
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - mutant
+     - answer
+     - result
+   * - 25, ``accumulator.sv:323``, the pass counter never counts down
+     - back_to_back. The clear then counts as urgent in the wrong cycles and takes port B
+       from partition 0's cut-through readout, which needed 189 cycles for its 128 pairs
+       against the 167 of the Specification, section Slot clear on open.
+     - caught
+   * - 17, ``tap_fetch.sv:153``, a pass that starts at shift -16
+     - Not reachable from any input. The phase generator saturates every shift at 14
+       columns (section Phase table port), so the first tap of column 0 lies at position
+       f + 15, at least 1, and the constant is never selected. The extremes run drives
+       the most negative shift that the drift unit passes (-14 columns at every column).
+     - survives
+   * - 23, ``tap_fetch.sv:353``, ``group_step`` without reset
+     - Not reachable. ``group_step`` is loaded in every cycle that selects a group, the
+       same cycle that sets ``group_valid``, and the accumulator uses it only with
+       ``group_valid``. Before the first group it reaches only port addresses whose
+       enables are low.
+     - survives
+   * - 90, ``accumulator.sv:392``, second readout word ahead of the completing slot's
+       writes
+     - Not reachable. The readout would have to reach pair p+1 before its write-back.
+       The groups of a pass are selected in consecutive cycles, because the reader
+       delivers four columns a cycle against three and an offset step costs no cycle
+       (section Row-buffer ring). The writes then run at 1.5 pairs a cycle, and the
+       readout, which finds a free port for two pairs only in every other cycle of a
+       pass, falls behind within the first groups and catches up only after the pass has
+       ended.
+     - survives
+   * - 104, ``reset_sync.sv:14``, the partition's reset released at E-1
+     - Not visible. Every partition input comes from a top register on the core reset,
+       through the partition's port registers, so the partition sees idle inputs at E-1
+       and E and its first beat at E+2. The top's copy of the synchronizer is answered by
+       the E-1 case of core_reset. A copy of ``reset_sync.sv`` whose first stage is set at
+       reset fails core_reset (output line 27 differs, because the line offered at E-1
+       was taken).
+     - survives
+   * - 108, ``phase_generator.sv:156``, shadow copied while row 0 is built
+     - Not reachable in effect. The copy follows the shadow from row 0's copy until the
+       generator turns to row 1, after row 1's pass. The shadow changes only at a line
+       start, and a start inside that window cuts the line, because row 1 completes 256
+       beats before the line is whole and its pass takes under 100 cycles. The rows built
+       from the changed copy then belong to the priming line, whose sums are never kept. lost_beat cuts line 17 at beat
+       266, inside the window.
+     - survives
+
+.. list-table:: Top draw
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - mutant
+     - answer
+     - result
+   * - 19, ``sram_acc_bank.sv:16``, port B clock of partition 2's accumulator bank 1
+       inverted
+     - In a zero-delay simulation port B then works at the falling edge with the same
+       cycle's address and data. A write lands half a cycle early, which no read can
+       see, because no word is read on one port and written on the other in one cycle.
+       A read gives its data half a cycle early, and the flop behind the macro still
+       takes the same value, unless port B of that bank reads again in the next cycle.
+       That needs two port-B readouts in a row on one bank with different words. Partition
+       2 reads behind its stations, mostly one pair a cycle in alternate banks, and no run
+       made the data differ.
+       The half cycle of setup and hold that a real inverted clock costs can be seen only
+       by timed simulation or static timing.
+     - survives
+   * - 24, ``accumulator.sv:148``, 127 changed to 119 in the test that holds back the
+       dummy pair
+     - Not visible at the pins. Odd groups never start at pair 119, so the only change is
+       the last group of a pass, whose dummy pair (columns 256 and 257) then wraps to
+       pair 0. Its phase entries are zero, so its row enable is 0 and it adds 0. Pair 0
+       is read and written back with the same sum, and partition 3 uses port A of bank 0
+       for one more cycle. The sums and their order stay the same, and the cycle at which
+       a beat leaves is free within the goals (Interface Specification, section Output).
+     - survives
+   * - 96 and 104, ``accumulator.sv:317`` and ``:315``, the slot-clear deadline counter
+       of partitions 1 and 2
+     - back_to_back makes the deadline bind. Mutant 96 holds the counter at 128, so the
+       clear turns urgent later, and 104 never loads it, so the clear is urgent
+       throughout. Either changes only whether port B goes to the clear or to a readout
+       read. In partitions 1 and 2 the readout of the completing slot waits behind the
+       merger's stations while the clear runs, so few readout reads compete with it. No
+       sum was overwritten in any run, and the changed readout order is hidden by the
+       stations. The same
+       kind of change in partition 0 (mutant 25 of the partition draw) is caught.
+     - survive
+   * - 99, 103 and 107, ``tap_fetch.sv:295``, ``:339`` and ``:149``, row queue and
+       abort of a pass
+     - Not reachable with three lanes. Each needs a row to complete while the previous
+       pass is still read or selected. A pass takes 86 groups and a few cycles, and rows
+       complete at least 128 cycles apart, because a row is 128 beats and the ingress
+       carries one beat a cycle. With two lanes a pass takes 128 cycles and these paths
+       are used. A two-lane build (``TDI_LANES2``) of a copy of ``tap_fetch.sv`` with the
+       change of 99 fails workload, back_to_back and nodrift, but the mutants are drawn
+       at three lanes. The term of 107 is also covered by ``phase_active``, because the
+       phase reader, 16 columns ahead of the lanes, ends after the couple reader, 32
+       columns ahead. A two-lane copy with that change passes, which fits this reading.
+     - survive
+
+An earlier draw left a result-station mutant that delays a beat by one cycle. It is not
+in the present draw. A one-cycle delay of partitions 1 to 3's beats changes neither the
+latency, which counts from partition 0's first beat, nor partition 0's 128 cycles, and
+the Interface Specification lets ``out_valid`` fall between beats, so no check at the
+pins can see it.
+
+The new checks were seen to fail on bad input. A copy of ``status_port.sv`` with one more
+register stage fails lost_beat, backpressure_long and core_reset on the exact status
+edges. A copy of ``reset_sync.sv`` that releases at E-1 fails core_reset, as above. A
+case of eight lines at a 560-cycle period fails the line period check. These copies
+were built and run outside the repository.
 
 Other lane setting
 ==================
@@ -189,51 +355,13 @@ What is not verified
 ====================
 
 Surviving mutants
-   At the top (the 526 s run), two of the 30 mutants and five of the 20 control mutants
-   survive. The whole top run of runs/07 left seven of the same kinds (all 19 and 24,
-   control 96, 99, 103, 104 and 107):
-
-   - Three in the tap fetch, on the row-queue paths and the abort of a pass. No legal
-     input reaches them, because row ends are at least 128 cycles apart.
-   - Two in the slot-clear deadline counter. The deadline never binds in the runs,
-     because port B always has room for the clear.
-   - An inverted port-B clock of one accumulator bank. A zero-delay simulation cannot see
-     it.
-   - A changed constant in the three-lane pair assembler, at the test that holds back the
-     dummy pair of the last group. No run shows a difference, and it is not yet
-     analysed.
-
-   An earlier draw also left a result-station mutant that only delays a beat by one
-   cycle, which no check of the testbench can see.
-
-   The partition's passing run (runs/07) leaves 3 of 30 and 3 of 20 control mutants
-   (2 more proved equivalent). Each was read against the RTL; none is proven unreachable:
-
-   - ``tap_fetch.sv:153``, a bit of the constant 0 in ``start_couple`` inverted. The
-     constant is taken only when ``start_position`` is negative, that is for a first
-     shift of -16, the most negative 5-bit value. No run starts a pass at that shift.
-   - ``tap_fetch.sv:353``, ``group_step`` without reset. It is loaded with every group
-     and read with ``group_valid``, which follows a load, so its reset value is not seen.
-   - ``accumulator.sv:323``, the pass counter never counting down. The clear then counts
-     as urgent more often and takes port B earlier; results stay right, and the testbench
-     checks results, not the order of port B's use.
-   - ``accumulator.sv:392``, the second readout word allowed before the completing slot's
-     writes have passed it. No run lets the readout catch up with a slot that is still
-     being written; this is a gap in the stimulus.
-   - ``reset_sync.sv:14``, the first stage stuck at 1, which releases the partition's
-     reset one edge early. The testbench does not check that a beat at edge E-1 is
-     dropped (see Reset edge below).
-   - ``phase_generator.sv:156``, the copy of the shadow made at every step of row 0's
-     build, not only in the copy state. It copies the same values unless the shadow
-     changes while row 0 is built, which no run does.
-
-Status timing
-   The testbench allows 200 cycles for a status pin to follow its event, so the exact
-   cycle given in the Interface Specification, section Registers, is not checked.
-
-Reset edge
-   The testbench checks that a beat sampled at edge E is accepted, but not that a beat
-   sampled at edge E-1 is dropped.
+   Two of 30 and three of 20 control mutants survive in the partition's draw, and two of
+   30 and five of 20 control mutants in the top's, all within the sign-off bars. Section
+   Survivors and their answers gives the reason for each. In short, the tap-fetch row
+   queue needs passes longer than a row, which only two lanes have, the slot-clear
+   deadline of partitions 1 and 2 is hidden behind the result stations, the inverted
+   port-B clock needs timed simulation, and the others can't be reached or change
+   nothing at the pins.
 
 Scan in the testbench
    The testbench ties ``test_mode`` and ``scan_en`` to 0. Scan mode is covered only by the

@@ -570,8 +570,7 @@ module marapi_tdi_tb;
       end else if (line_started) begin
         counted_edges[int'(cycle)] = 1'b1;
 
-        // Hold the cases to the line period. A whole line that ends sooner could start the
-        // next one while the phase generator still builds from its copy of the shadow.
+        // Hold the cases to the line period
         if (int'(cycle) - start_cycle < LINE_CYCLES_GOAL) begin
           fail($sformatf("the bench started a line %0d cycles after a whole line, below the line period",
                          int'(cycle) - start_cycle));
