@@ -674,8 +674,9 @@ The bench measures the largest latency of the sustained workload as
      - 576
      - 16
 
-The goals are 576 and 20. The workload run leaves its 64 spare cycles after row 3, so the
-19 to 20 cycles with lines back to back are counted, not measured.
+The goals are 576 and 20. The workload run leaves its 64 spare cycles after row 3. The
+back_to_back run puts them before row 3, so that lines run back to back, and measures 19
+cycles at three lanes (commit aed2e68).
 
 Floorplan
 =========

@@ -33,7 +33,7 @@ project's scripts.
 | core clock, top | same | setup +0.327 ns (rst_n into the partitions), hold +0.079 ns (fast corner), both modes; the +1.292 ns quoted before was the recovery slack | top sign-off 6 (runs/09) |
 | flat timing | met across the hierarchy | setup +0.090 ns, hold +0.026 ns, both inside the partitions; both modes, slow and fast; the same on the rebuilt design, whose boundary nets keep their wire (runs/10) | `scripts/flat_timing.sh` (runs/07, runs/10) |
 | line period | at most 576 cycles at full drift | 576 cycles | bench workload run (`FIGURE line_cycles`) |
-| output latency | at most 20 cycles | 17 cycles (16 with two lanes) | bench workload run, `make lanes2` |
+| output latency | at most 20 cycles | 17 cycles (16 with two lanes); 19 with lines back to back | bench workload run, `make lanes2`; bench back_to_back run |
 | partition cells | at most 32,000 | 25,687 at the flow's synthesis (23,493 besides buffers and ties) | partition sign-off 4 (size) |
 | top cells | at most 28,000 | 5,936 besides the four partitions | top synthesis (flow) |
 | partition utilization | 53% | 53.4% placed, 56.4% routed | flow; partition sign-off 4 (placement) |
