@@ -111,7 +111,7 @@ Reference model and cases
 
 The reference model (``model/tdi_model.py``) computes the output lines of a run from the
 rules of the specification: resampling, accumulation, slots, priming and cut lines,
-overflow and the drift and register generations. ``model/gen_cases.py`` defines the ten
+overflow and the drift and register generations. ``model/gen_cases.py`` defines the eleven
 runs and writes their case files to ``tests/cases/``.
 
 .. list-table::
