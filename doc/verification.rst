@@ -133,7 +133,7 @@ Mutants and coverage
 mutants at both levels. The partition is tested through the top-level testbench. The
 figures below come from ``signoff run signoff/tdi_partition.toml -j 4 --only
 bench,coverage,mutants`` and the same for ``signoff/marapi_tdi.toml``, run on 2026-12-22
-at commit aed2e68.
+at commit aed2e68 and repeated at commit 7bd6002 with the same survivors.
 
 .. list-table:: Function checks, 4 cores
    :header-rows: 1
