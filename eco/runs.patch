@@ -1,12 +1,12 @@
 diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,9 @@
-       "+test=core_reset",
+@@ -73,7 +73,9 @@
        "+test=met_reset",
        "+test=lost_beat",
--      "+test=line_step"
-+      "+test=line_step",
+       "+test=line_step",
+-      "+test=back_to_back"
++      "+test=back_to_back",
 +      "+test=dark_rows",
 +      "+test=dark_writes"
      ],
@@ -15,12 +15,12 @@ diff -ru a/design.json b/design.json
 diff -ru a/designs/tdi_partition.json b/designs/tdi_partition.json
 --- a/designs/tdi_partition.json
 +++ b/designs/tdi_partition.json
-@@ -61,7 +61,9 @@
-       "+test=core_reset",
+@@ -62,7 +62,9 @@
        "+test=met_reset",
        "+test=lost_beat",
--      "+test=line_step"
-+      "+test=line_step",
+       "+test=line_step",
+-      "+test=back_to_back"
++      "+test=back_to_back",
 +      "+test=dark_rows",
 +      "+test=dark_writes"
      ],
