@@ -918,6 +918,54 @@ partition clock pins early by the insertion delay of the partition's timing view
 partition and top registers are clocked together within 100 ps at the slow corner. The
 met_clk tree is local to the east end.
 
+Partition port budgets
+----------------------
+
+One set of budgets serves all four partition instances. They count from the mean clock
+arrival at the registers on each side, like the top's own, and split the 8.474 ns period
+less the 250 ps setup uncertainty, 8.224 ns, between the top and the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - partition ports
+     - outside (top) share
+     - inside share
+     - inside need, sign-off 6
+   * - ``pix_``, ``drift_``, ``cfg_`` inputs
+     - 4.0 ns
+     - 4.224 ns
+     - 1.806 ns
+   * - ``res_`` outputs
+     - 4.0 ns
+     - 4.224 ns
+     - 1.213 ns
+   * - ``res_ready`` input, combinational to the readout
+     - 2.5 ns
+     - 5.724 ns
+     - 4.320 ns
+   * - ``rst_n`` input, recovery at the port registers
+     - 4.0 ns
+     - 4.224 ns
+     - 3.389 ns
+
+The inside need is the share less the partition's worst slack on those ports in its
+sign-off 6 at the slow corner. The skew between a top register and a partition register on
+the same path comes out of that slack. The split was first made for 100 ps of skew. The
+skew measured on the routed design is 392 ps (``signoff/pending``), and the smallest inside
+slack, 835 ps on ``rst_n``, still covers it, so the budgets stand unchanged. Hold is judged
+with a minimum input delay of 0, which leaves the partition 102 ps at the fast corner on
+``pix_lane_b``. The top's registers add their own clock-to-output and wire to that.
+
+Flat timing of the routed design (``scripts/flat_timing.sh``) times every path across the
+four boundaries with the real clock arrivals. Its worst slacks through each instance's
+ports are at least +0.237 ns for setup (``rst_n``, from the top's own 3.8 ns input budget)
+and +0.105 ns for hold (``pix_`` at the fast corner), in every instance. The ``part_id``
+pins are tied at the top and carry no path. ``res_sol`` has no load at the top, because the
+output merger counts a line's pairs itself and reads ``res_sol`` only in a simulation
+assertion, so the top's synthesis removes the wire.
+
 Resets
 ======
 
