@@ -19,9 +19,10 @@ No requirement was eased.
 The last column names the testbench run (workload, nodrift, extremes, backpressure400,
 backpressure_long, midline_writes, core_reset, met_reset, lost_beat, line_step), the short
 run of the two-lane setting (lanes2, from ``make lanes2``), or the flow run that covers the
-case. For E1 to E5 it names the change's two testbench runs (dark_rows, which is also the
-workload with offsets set, and dark_writes), which run on the patched RTL and the ECO's
-netlist, or items of the ECO's sign-off. Every run of the frozen testbench also runs
+case. For E1 to E5 it names the change's testbench run, dark_level, which runs on the
+patched RTL and the ECO's netlist, or items of the ECO's sign-off. Its first sixteen lines
+are the workload with offsets set, on which it measures the bench figures, and its other
+lines are back to back with new offsets in every line, then both resets. Every run of the frozen testbench also runs
 on the patched RTL, where all offsets stay 0 and every output must equal the frozen
 design's. The marapi-tdi Verification describes each run. Unless marked, the testbench runs use the product setting of three lanes.
 
@@ -243,7 +244,7 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
        beat, and that beat takes DARK_OFFSET_0 from live. A write taken in the same cycle
        as the line start is used from the next line on. At the pins a write whose last
        word comes at least 100 cycles before ``in_sol`` of line n is used by line n.
-     - dark_writes (writes 100 to 300 cycles before a start of line, and in the first
+     - dark_level (writes 100 to 300 cycles before a start of line, and in the first
        cycle after each reset ends, first line that uses them checked)
    * - E2
      - Subtracting at the bank write ports, lane a's pair is written one cycle after its
@@ -258,9 +259,9 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
        lane b and the halo, with the offset of the beat's own row (three subtractors).
        The hold registers and pending writes carry finished pixels. Every column held in
        two partitions is then stored with the same value in both.
-     - dark_writes (four different offsets, beats back to back across a line boundary,
-       columns 254 to 257 read through both partitions' copies), dark_rows (a different offset
-       per row, pixels below, at and above it, lanes and halo, full drift)
+     - dark_level (four different offsets, beats back to back across a line boundary,
+       columns 254 to 257 read through both partitions' copies, a different offset per
+       row, pixels below, at and above it, lanes and halo, full drift)
    * - E3
      - A register after the subtractor delays beat 127's halo pair past ``row_done``, so
        the tap fetch reads the pair in the cycle in which it is written. Holding
@@ -270,8 +271,8 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
        write port, and the change adds no cycle on any path. The latency table and the
        576-cycle line stand.
      - ECO sign-off of the partition (setup on the halo write path at the slow corner),
-       flat timing, dark_rows (``line_cycles`` at most 576,
-       ``output_latency_cycles`` at most 20, 17 expected)
+       flat timing, dark_level (``line_cycles`` at most 576,
+       ``output_latency_cycles`` at most 20, 17 expected, on its sustained lines)
    * - E4
      - The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port
        registers of bits 4 to 15, and the sign-off configuration allows those inputs as
@@ -281,8 +282,8 @@ design's. The marapi-tdi Verification describes each run. Unless marked, the tes
      - The ECO adds the eight port registers beside the ``cfg_`` pins, the unread list
        narrows to ``cfg_data[15:12]``, the partition's views are written again, and the
        top's nets to these pins are timed flat.
-     - ECO sign-off at both levels, flat timing on the ECO databases, dark_rows (offsets
-       with bits 11 to 4 set)
+     - ECO sign-off at both levels, flat timing on the ECO databases, dark_level (offsets
+       with bits 11 to 4 set and cleared)
    * - E5
      - About 150 added flops on one chain would put it 24% over the others, and
        registers clocked from a clock gate about 1,000 um away miss the clock-slew limit
