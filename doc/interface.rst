@@ -192,7 +192,17 @@ With the framer ready, a line takes a few cycles more than its 512 beats, becaus
 the next (513 to 516 cycles were seen in the testbench runs). The line period at the output
 is at most 576 cycles. The output latency is counted from the rising edge at which the input
 register samples beat 511 of input line L+3 to the rising edge at which beat 0 of output L
-transfers. It is at most 20 cycles.
+transfers. It is at most 20 cycles while the framer is ready and output L-1 has left by
+then.
+
+Output L-1 may still be leaving where the last beats of two input lines come closer than
+an output line takes. The line period allows that: a line with its spare cycles before its
+last row, followed by one without, puts the two last beats 512 cycles apart. Output L then
+waits for output L-1, which is a conflict in the sense of the latency requirement, and the
+latency is not bounded by 20 cycles. The testbench measured 58 cycles there (the
+back-to-back part of the dark-level run, whose ingress the frozen design receives in the
+same way), and 19 cycles with lines back to back at their full 576-cycle period
+(back_to_back).
 
 The framer can hold ``out_ready`` low without stopping the ingress, because the sums wait
 in their slots. Output L must have left completely by the start of input line L+7, which
