@@ -351,6 +351,67 @@ The netlist and layout checks of ``signoff run`` (gate-level simulation, equival
 routing, antennas, power grid, IR drop, DRC, LVS, timing with parasitics) run at both
 levels; their results are in runs/06 and runs/07.
 
+Dark-level subtraction run
+==========================
+
+The dark-level ECO adds one run, dark_level, which brings the testbench to twelve, the most
+that the sign-off command takes. The model change, the case and the testbench's
+write-window check come from ``eco/tests.patch``, and ``eco/runs.patch`` adds the run to
+both run lists. ``make eco-source`` applies them with the RTL patch to a copy of the
+repository in ``build/eco/src``, and ``make eco-function`` runs the function checks there.
+The eleven runs above run unchanged on the patched design, where every DARK_OFFSET is 0,
+and must give the frozen design's output lines bit for bit, which they do.
+
+dark_level has two parts. The first is the workload's sixteen lines at full drift with a
+different DARK_OFFSET on each stage row, set before the first line and changed in line 7.
+Each offset is 4c + r for a column c that two partitions hold, so the ramp lines (pixel
+4c + r) meet it exactly in a halo column, with the pixels below it saturating to 0. The
+offsets set and clear every bit from 11 to 4 of ``cfg_data``, and bits 15 to 12 carry
+values that must be ignored. The second part is eleven lines back to back, with the spare
+cycles inside each line so that beat 511 meets the next start of line. Every line writes
+four new offsets, different from each other and from the line before, landing 100 to 300
+cycles before the next start of line. Shifts of -0.5 to 2.5 columns, and later whole
+columns, make the columns on either side of each partition boundary (254 to 257 at the
+first) be read through both partitions' copies. Writes to 0x105, 0x181, 0x111, 0x001 and
+0x201 must have no effect. A metrology reset in mid-line keeps the offsets, and a write at
+the first access after it is used from the next line. A core reset in row 2 clears them,
+with a write at the first access after it and a line start at edge E.
+
+The run's figures come from the output lines of the first part only, which the case
+marks in its line table (flag 0x10), because the back-to-back part is no sustained
+workload. The testbench prints how early the flagged writes of each line landed and fails
+if one landed more than 300 cycles before its start of line.
+
+.. list-table:: Patched design, function checks in the copy (``--only``, 3 cores)
+   :header-rows: 1
+
+   * - figure or check
+     - goal
+     - result
+   * - ``line_cycles``, first part
+     - at most 576
+     - 576
+   * - ``output_latency_cycles``, first part
+     - at most 20
+     - 17
+   * - mutants, partition
+     - sign-off bars
+     - 29 of 30, control 17 of 20
+   * - mutants, top
+     - sign-off bars
+     - 28 of 30, control 14 of 20
+
+Cases generated from a broken copy of the model fail on the patched design: without the
+subtraction, without the saturation, with the offsets one line late, with row 0's offset on
+every row, with subtraction at the row-buffer write ports, with raw halo pixels, with the
+start-of-line beat reading the old copy, and with other data or address widths or the
+wrong outcome of either reset. These were run on the two runs from which dark_level was
+joined; on dark_level itself the offsets one line late and the subtraction off were run,
+and both fail. One new control survivor at the top, ``row_writer.sv:122`` of the patched
+file (the hold register's load enable stuck at 1 in partition 2), has no answer yet. The
+hold register is read only at the odd-beat edge that would load it again, so it may be
+equivalent, which is not proven.
+
 What is not verified
 ====================
 
@@ -375,6 +436,17 @@ Interface clock skew
    estimate only. The balancing ECO of runs/09 (``make interface-balance-trial``) works
    on routed, extracted databases. It narrows the partition's port registers from 327 to
    100 ps, but both levels together measured 404 ps flat. Neither is part of the build.
+   ``scripts/clock_entry.sh`` (runs/13) found why the two levels disagreed by about
+   270 ps: the partition timed alone has its clock port driven by an sg13g2_buf_4 into
+   the port's 258 fF, which the top's buf_8 does not reproduce.
+
+Output latency with close last beats
+   Where the last beats of two input lines are 512 cycles apart, which the line period
+   allows, output L waits for output L-1 and leaves 58 cycles after its last input beat
+   (the back-to-back part of dark_level; the same stimulus on the frozen design gives the
+   same). The Interface Specification, section Output, states the 20-cycle latency for
+   the case in which output L-1 has left, as the requirement's "without conflicts"
+   allows. No run checks the latency in the conflicting case.
 
 Boundary nets in the flat scripts
    ``flat_timing.sh`` and ``interface_skew.sh`` read the top's extraction, then each
