@@ -200,6 +200,12 @@ then uses these values. If the ingress is already running, the values are used f
 second line start after they are committed. After a metrology reset alone the block keeps
 its drift, registers and statuses, and the same sequence brings them to a known state.
 
+With the dark-level ECO, DARK_OFFSET_0 to DARK_OFFSET_3 (0x101 to 0x104) come out of a core
+reset at 0 and are written in step 2 where the sensor needs them. Their rule differs from
+the others: a line uses the offsets live at its own start, so a write that lands at least
+100 cycles before ``in_sol`` is used by that line, not the one after. A metrology reset
+alone keeps them.
+
 Power
 =====
 
