@@ -90,7 +90,7 @@ signoff:
 
 test: check-cases function lanes2 fourstate
 
-ci: test ci-flow scan-shift latchup-case early
+ci: test eco-bench ci-flow scan-shift latchup-case early
 
 clean:
 	rm -rf build/*

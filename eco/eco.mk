@@ -39,3 +39,15 @@ eco-function: eco-source
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-function: failed:$$failed"; exit 1; fi; \
 	echo "eco-function: both levels passed"
+
+# Design and bench checks of the patched copy at both levels, for CI
+.PHONY: eco-bench
+eco-bench: eco-source
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "== ECO bench of $$level"; \
+	  ( cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only design,bench \
+	    --out $(ECO_BUILD)/signoff/$$level.bench ) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi; \
+	echo "eco-bench: both levels passed"
