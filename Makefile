@@ -11,6 +11,7 @@ all: test
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/views.mk
 
 # Function checks at both levels: lock, design rules, bench, coverage, mutants
 function:

@@ -62,6 +62,11 @@ write_view = rm -f $(4)/$(2)_$(5).lib && \
     RUN_LOG_NAME_STEM=view_$(5) CORNERS=$(5) VIEW_SOURCE=$(3) VIEW_DIR=$(4) > $(1)/view_$(5).log 2>&1 && \
   test -s $(4)/$(2)_$(5).lib
 
+# Report one corner's clock latency with the partitions' own trees: the arguments of write_view
+view_latency = $(call orfs,$(1),$(2)) FLOW_VARIANT=$(if $(6),$(6),base) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/view_latency.tcl \
+    RUN_LOG_NAME_STEM=view_latency_$(5) CORNERS=$(5) VIEW_SOURCE=$(3) VIEW_DIR=$(4) > $(1)/view_latency_$(5).log 2>&1 && \
+  test -s $(4)/$(2)_latency_$(5).txt
+
 # Finish an ECO variant and link its database and GDS as the level's final ones, keeping
 # the base's as 6_final_pre_eco: $(1) build folder, $(2) block, $(3) base results, $(4) ECO results
 eco_finish = $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-finish do-gds > $(1)/eco_final.log 2>&1 || \
@@ -271,7 +276,20 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_ECO_SCRIPTS)
 	$(call eco_finish,$(TOP_BUILD),marapi_tdi,$(TOP_RESULTS),$(TOP_ECO_RESULTS))
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
+# Write the top's views one corner a session, from its closure ECO's database
+TOP_VIEWS = $(TOP_BUILD)/abstract
+$(TOP_BUILD)/abstract.done: $(TOP_BUILD)/eco.done
+	@echo "flow: marapi_tdi abstract and timing views from 6_final"
+	@mkdir -p $(TOP_VIEWS)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),slow,eco)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),typ,eco)
+	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),fast,eco)
+	$(call view_latency,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),slow,eco)
+	$(call view_latency,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),typ,eco)
+	$(call view_latency,$(TOP_BUILD),marapi_tdi,6_final,$(TOP_VIEWS),fast,eco)
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-abstract
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done
@@ -279,27 +297,7 @@ top-cts: $(TOP_BUILD)/cts.done
 top-route: $(TOP_BUILD)/route.done
 top-final: $(TOP_BUILD)/final.done
 top-eco: $(TOP_BUILD)/eco.done
-
-# Hand-off views of both levels
-VIEWS = $(FLOW_BUILD)/views
-.PHONY: views
-views: $(PARTITION_BUILD)/abstract.done $(TOP_BUILD)/eco.done
-	@echo "flow: hand-off views in $(VIEWS)"
-	@mkdir -p $(VIEWS)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),slow,eco)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),typ,eco)
-	$(call write_view,$(TOP_BUILD),marapi_tdi,6_final,$(VIEWS),fast,eco)
-	cp $(PARTITION_VIEWS)/tdi_partition.lef $(PARTITION_VIEWS)/tdi_partition_*.lib $(VIEWS)/
-	for results in $(PARTITION_ECO_RESULTS) $(TOP_ECO_RESULTS); do \
-	  level=$$(basename $$(dirname $$results)); \
-	  cp $$results/6_final.v $(VIEWS)/$$level.v && cp $$results/6_final.spef $(VIEWS)/$$level.spef && \
-	  cp $$results/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
-	done
-	cp $(PROJECT_ROOT)/constraints/tdi_partition.sdc $(PROJECT_ROOT)/constraints/marapi_tdi.sdc $(VIEWS)/
-	cp $(PROJECT_ROOT)/flow/marapi_tdi/pins_south.txt $(VIEWS)/marapi_tdi_pins_south.txt
-	python3 $(PROJECT_ROOT)/scripts/lef_pin_order.py $(PARTITION_VIEWS)/tdi_partition.lef tdi_partition \
-	  > $(VIEWS)/tdi_partition_pins_south.txt
-
+top-abstract: $(TOP_BUILD)/abstract.done
 
 # Layout pictures and cell counts of both levels' final databases
 PICTURES = $(FLOW_BUILD)/pictures
