@@ -300,6 +300,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - partition 30,610 cells final (19,714 and 25,687 synthesized at 2 and 3 lanes); top 8,430
      - 11
+   * - hand-off views
+     - both levels (rebuild with the flow inputs of f9e725a)
+     - ``make views``: 37 files in ``build/views/frozen``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12
 
 Pictures
 --------

@@ -94,7 +94,9 @@ only its `SIGNOFF PASS` counts as signed off.
 | `make partition-balance-trial` | the clock balancing trial of runs/08, in flow variants of its own; not part of the build |
 | `make interface-balance-trial` | the balancing ECO of runs/09 on copies of both routed levels (`BALANCE_TRIAL_DIR`, default `build/balance_trial`), ending with the interface skew; not part of the build (hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make partition-place`, `make partition-eco`, `make top-eco`, `make views` | flow stages, the closure ECOs and the hand-off views |
+| `make partition-place`, `make partition-eco`, `make top-eco` | flow stages and the closure ECOs |
+| `make views` | the hand-off views of the frozen design in `build/views/frozen`, with a manifest (runs/12; their use is in `doc/integration.rst`) |
+| `make eco-views` | the same views of the dark-level ECO in `build/views/eco`, from the ECO's results given as variables, with its scripts and patches |
 | `make pictures`, `make cell-count` | layout pictures of both final databases in `build/pictures/`, and their cells counted by kind (runs/11) |
 
 `build/` holds every result; point it at a scratch folder (`ln -s /scratch/marapi build`)
