@@ -92,8 +92,8 @@ for mode in func shift; do
     BUDGET_LIBS="$BUDGET_LIBS" BUDGET_SDC="$CONSTRAINTS_DIR/tdi_partition.sdc" \
     BUDGET_SPEF="${signoff_dir[tdi_partition]}/parasitics/slow_1p08V_125C.spef" \
     openroad -exit -no_init -no_splash -threads "${VIEW_THREADS:-3}" "$root/scripts/port_budgets.tcl" \
-    > "$dest.budgets_$mode.log" 2>&1 || { tail -20 "$dest.budgets_$mode.log"; exit 1; }
-  grep '^port_budgets: ' "$dest.budgets_$mode.log"
+    > "${dest}_budgets_$mode.log" 2>&1 || { tail -20 "${dest}_budgets_$mode.log"; exit 1; }
+  grep '^port_budgets: ' "${dest}_budgets_$mode.log"
 done
 
 # Read the clock latency that each timing view states
