@@ -50,8 +50,14 @@ if {$mode eq "func"} {
 
 # Drivers and loads
 # The timing views are written with the clock port driven ideally, because
-# write_timing_model counts the clock's driving cell into every arc.
-if {[info exists ::env(TDI_TIMING_VIEW)]} {
+# write_timing_model counts the clock's driving cell into every arc. With the clock entry
+# (TDI_CLOCK_SLEW, set by the flow), clk feeds a root buffer beside its pin, and the flow
+# and the views take the slew that the top's tree delivers there and no driving cell, so
+# that the partition alone is clocked as in the top. Sign-off keeps the limit's driver.
+if {[info exists ::env(TDI_CLOCK_SLEW)]} {
+  set_input_transition $::env(TDI_CLOCK_SLEW) [get_ports clk]
+}
+if {[info exists ::env(TDI_TIMING_VIEW)] || [info exists ::env(TDI_CLOCK_SLEW)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 } else {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -30,6 +30,16 @@ export PARTITION_RESULTS PARTITION_VIEWS PARTITION_FINAL_GDS
 
 FLOW_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 
+# Clock entry (CLOCK_ENTRY=1): a root buffer beside each partition's clock pin, the
+# partition timed with the top's slew at that pin, and an H-tree from the top's clock pin
+# to the four partition pins. The default build leaves it off.
+CLOCK_ENTRY ?= 0
+PARTITION_CLOCK_ENTRY = $(if $(filter 1,$(CLOCK_ENTRY)),$(PROJECT_ROOT)/flow/tdi_partition/clock_entry.tcl \
+  $(addprefix $(PROJECT_ROOT)/scripts/,clock_balance_eco.tcl clock_balance_partition.tcl port_latency.tcl))
+TOP_CLOCK_ENTRY = $(if $(filter 1,$(CLOCK_ENTRY)),$(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,clock_tree.tcl clock_entry.tcl) \
+  $(addprefix $(PROJECT_ROOT)/scripts/,clock_balance_eco.tcl clock_balance_top.tcl) \
+  $(PARTITION_VIEWS)/tdi_partition_port_latency.txt)
+
 # Run the stock flow for one level: $(1) build folder, $(2) block settings
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(2)/config.mk WORK_HOME=$(1) \
@@ -76,7 +86,8 @@ PARTITION_SYNTH_INPUTS = $(TDI_PARTITION_RTL) $(PROJECT_ROOT)/constraints/tdi_pa
 PARTITION_FLOORPLAN_INPUTS = $(filter-out $(PARTITION_ECO_SCRIPTS),$(wildcard $(PROJECT_ROOT)/flow/tdi_partition/*.tcl)) \
   $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 PARTITION_PLACE_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
-PARTITION_CTS_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/clock.tcl $(PROJECT_ROOT)/flow/tdi_partition/config.mk
+PARTITION_CTS_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/clock.tcl $(PROJECT_ROOT)/flow/tdi_partition/config.mk \
+  $(PARTITION_CLOCK_ENTRY)
 PARTITION_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/tdi_partition/config.mk $(FLOW_COMMON)
 
 $(PARTITION_BUILD)/hash/synth: flow-force
@@ -191,7 +202,8 @@ TOP_ECO_SCRIPTS = $(PROJECT_ROOT)/flow/marapi_tdi/eco.tcl $(addprefix $(PROJECT_
 TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,floorplan.tcl setup.tcl registers.tcl pdn.tcl \
   pin_order.tcl pins_south.txt config.mk) $(FLOW_COMMON)
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(FLOW_COMMON)
-TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,clock.tcl clock_report.tcl config.mk)
+TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/marapi_tdi/,clock.tcl clock_report.tcl config.mk) \
+  $(TOP_CLOCK_ENTRY)
 TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/config.mk $(PROJECT_ROOT)/flow/marapi_tdi/antenna.tcl \
   $(PROJECT_ROOT)/flow/marapi_tdi/route_setup.tcl $(FLOW_COMMON)
 
@@ -279,6 +291,13 @@ top-cts: $(TOP_BUILD)/cts.done
 top-route: $(TOP_BUILD)/route.done
 top-final: $(TOP_BUILD)/final.done
 top-eco: $(TOP_BUILD)/eco.done
+
+# Global routing alone, for trials that are judged there
+.PHONY: partition-global-route top-global-route
+partition-global-route: $(PARTITION_BUILD)/cts.done
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) do-5_1_grt
+top-global-route: $(TOP_BUILD)/cts.done
+	$(call orfs,$(TOP_BUILD),marapi_tdi) do-5_1_grt
 
 # Hand-off views of both levels
 VIEWS = $(FLOW_BUILD)/views
@@ -388,3 +407,10 @@ BALANCE_TRIAL_DIR ?= $(FLOW_BUILD)/balance_trial
 .PHONY: interface-balance-trial
 interface-balance-trial: $(PARTITION_BUILD)/eco.done $(TOP_BUILD)/eco.done
 	FLOW_THREADS=$(FLOW_THREADS) scripts/interface_balance_trial.sh $(BALANCE_TRIAL_DIR)
+
+# Clock entry trial (scripts/clock_entry_trial.sh): both levels from placement with
+# CLOCK_ENTRY=1, the partition's views from its tree, global routing of both, and the
+# interface skew there. Nothing of the build uses it.
+.PHONY: clock-entry-trial
+clock-entry-trial: $(PARTITION_BUILD)/place.done $(TOP_BUILD)/place.done
+	FLOW_THREADS=$(FLOW_THREADS) scripts/clock_entry_trial.sh $(FLOW_BUILD)

@@ -16,7 +16,8 @@
 # the number of cells added or resized. Settings (environment, with defaults): BALANCE_MIN_PS
 # (40), the least lateness that gets a cell; BALANCE_WIRE_PS (15), what a new
 # cell's wires are taken to add; BALANCE_GROUP_PS (25); BALANCE_LADDER, the
-# candidate cells, quickest first.
+# candidate cells, quickest first; BALANCE_RESIZE_ONLY (0), 1 to resize this pass's cells
+# and the leaf buffers without adding or taking out any.
 
 proc balance_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -137,6 +138,7 @@ proc balance_clock_pins {block targets prefix} {
   set pair_from [balance_setting BALANCE_PAIR_PS 130]
   set leaf_sizes [balance_setting BALANCE_LEAF_SIZES {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}]
   set fine [balance_setting BALANCE_FINE_PS 15]
+  set resize_only [balance_setting BALANCE_RESIZE_ONLY 0]
   set leaf_max [balance_setting BALANCE_LEAF_MAX_PS 90]
   sta::worst_slack_cmd max
 
@@ -218,11 +220,13 @@ proc balance_clock_pins {block targets prefix} {
       set was [join [lmap c $chain {[$c getMaster] getName}] " + "]
       set before_error [balance_error $group]
       lassign [balance_choose $chain $group] cell error
-      # A lone cell whose input already lies nearer the targets than any size lands is taken out
-      set input_driver [balance_driver [[$inst findITerm A] getNet]]
+      # A cell whose input already lies nearer the targets than any size lands is taken out,
+      # the last of a chain too: on placement estimates the first of a pair alone often
+      # reached the target once its wires were counted
+      sta::worst_slack_cmd max
       set input_arrival [balance_pin_arrival [$inst findITerm A]]
       set without [tcl::mathfunc::max {*}[lmap entry $group {expr {abs([lindex $entry 1] - $input_arrival)}}]]
-      if {$without < $error && ($input_driver eq "NULL" || ![string match ${prefix}* [[$input_driver getInst] getName]])} {
+      if {$without < $error && !$resize_only} {
         balance_remove $inst
         puts [format "balance: %s (%s) taken out: its input lies %.0f ps from target, the best size %.0f ps" \
           [string range $key 7 end] $was $without $error]
@@ -235,6 +239,8 @@ proc balance_clock_pins {block targets prefix} {
       }
       continue
     }
+    # A pass that only resizes adds no cell, so that every net it times has its wires
+    if {$resize_only} continue
     set net [$block findNet $key]
     # Groups of pins with about the same lateness, eight at most
     set entries [lsort -real -decreasing -index 2 $by_net($key)]

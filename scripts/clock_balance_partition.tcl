@@ -1,10 +1,11 @@
-# Clock balancing of tdi_partition's port registers, on the routed database
+# Clock balancing of tdi_partition's port registers
 #
 # Sourced by the partition's closure ECO (flow/tdi_partition/eco.tcl) with the routed
-# extraction loaded, when BALANCE_PORTS is 1. The port registers are the first registers
-# after each data input and the last before each data output (clock, reset, scan and test
-# ports left out). Each one that arrives early is delayed towards the latest one's arrival
-# by scripts/clock_balance_eco.tcl.
+# extraction loaded, when BALANCE_PORTS is 1, and after the tree on placement estimates
+# with the CLOCK_ENTRY setting (flow/tdi_partition/clock_entry.tcl). The port registers are
+# the first registers after each data input and the last before each data output (clock,
+# reset, scan and test ports left out). Each one that arrives early is delayed towards the
+# latest one's arrival by scripts/clock_balance_eco.tcl.
 #
 # Run on its own (BALANCE_MEASURE = the database, BALANCE_SPEF = its slow extraction) it
 # prints the port registers' arrivals alone.
@@ -60,48 +61,8 @@ proc report_port_registers {block label {list 0}} {
   return [lindex $arrivals end]
 }
 
-# For the top's balancing: each data port's registers, their earliest and latest late
-# clock arrival counted from the clock port, and their number
-proc write_port_latency {block path} {
-  sta::worst_slack_cmd max
-  # The clock port's own arrival is zero: the constraints set no source latency
-  set origin 0.0
-  set file [open $path w]
-  puts $file "# port, earliest and latest late clock arrival of its registers from the clock port (ps), registers"
-  set count 0
-  set objects [dict create]
-  foreach object [get_ports *] { dict set objects [get_name $object] $object }
-  foreach port [lsort -dictionary [dict keys $objects]] {
-    if {[regexp {^(clk|rst_n|scan_|test_)} $port]} continue
-    set object [dict get $objects $port]
-    set direction [get_property $object direction]
-    if {$direction eq "input"} {
-      set ends [get_fanout -from $object -flat -endpoints_only]
-    } elseif {$direction eq "output"} {
-      set ends [get_fanin -to $object -flat -startpoints_only]
-    } else {
-      continue
-    }
-    set arrivals {}
-    foreach end $ends {
-      if {[get_property $end is_port]} continue
-      set name [get_full_name [$end instance]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      set iterm [$inst findITerm CLK]
-      if {$iterm eq "NULL"} continue
-      lappend arrivals [expr {[balance_pin_arrival $iterm] - $origin}]
-    }
-    if {[llength $arrivals] == 0} continue
-    puts $file [format "%s %.1f %.1f %d" $port [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-    incr count
-  }
-  close $file
-  puts "balance: latency of $count ports from the clock port written to $path"
-}
-
 source $::env(PROJECT_ROOT)/scripts/clock_balance_eco.tcl
+source $::env(PROJECT_ROOT)/scripts/port_latency.tcl
 
 if {[info exists ::env(BALANCE_MEASURE)]} {
   source $::env(SCRIPTS_DIR)/load.tcl

@@ -11,18 +11,19 @@
 source $::env(PROJECT_ROOT)/scripts/clock_balance_eco.tcl
 
 # The partition's latency at each port, midway between its registers' earliest and latest
-array set latency {}
+# It is a global, since the flow sources hook scripts inside a procedure.
+array set ::latency {}
 set file [open $::env(BALANCE_LATENCY)]
 foreach line [split [read $file] \n] {
   if {[regexp {^\s*(#|$)} $line]} continue
   if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\d+$} $line -> port early late]} {
     error "balance: unread line in $::env(BALANCE_LATENCY): $line"
   }
-  set latency($port) [expr {($early + $late) / 2.0}]
+  set ::latency($port) [expr {($early + $late) / 2.0}]
 }
 close $file
-if {[array size latency] == 0} { error "balance: no latency in $::env(BALANCE_LATENCY)" }
-puts "balance: partition latency at [array size latency] ports"
+if {[array size ::latency] == 0} { error "balance: no latency in $::env(BALANCE_LATENCY)" }
+puts "balance: partition latency at [array size ::latency] ports"
 
 proc find_inst {block name} {
   set inst [$block findInst $name]
@@ -87,7 +88,7 @@ set common [tcl::mathfunc::max {*}$pins]
 set offset [dict create]
 dict for {name ports} $registers {
   set mean 0.0
-  foreach port $ports { set mean [expr {$mean + $latency($port)}] }
+  foreach port $ports { set mean [expr {$mean + $::latency($port)}] }
   set mean [expr {$mean / [llength $ports]}]
   dict set offset $name $mean
   set arrival [balance_pin_arrival [[$block findInst $name] findITerm CLK]]

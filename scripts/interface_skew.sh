@@ -18,6 +18,9 @@ top_odb=${SKEW_TOP_ODB:-build/marapi_tdi/6_final.odb}
 part_odb=${SKEW_PART_ODB:-build/tdi_partition/6_final.odb}
 top_spef=${SKEW_TOP_SPEF:-build/signoff/marapi_tdi/parasitics/$corner.spef}
 part_spef=${SKEW_PART_SPEF:-build/signoff/tdi_partition/parasitics/$corner.spef}
+# A level without an extraction is estimated from placement, or with SKEW_ESTIMATE_FROM=
+# global_routing from the global routes of a database after global routing
+estimate_from=${SKEW_ESTIMATE_FROM:-placement}
 
 # Check the databases
 for file in "$top_odb" "$part_odb"; do
@@ -57,12 +60,12 @@ for level in marapi_tdi tdi_partition; do
   fi
   estimate=""
   if [ ! -s "$spef" ]; then
-    echo "skew: no extraction $spef, estimating $level's wires from placement with the platform's layer RC"
+    echo "skew: no extraction $spef, estimating $level's wires from $estimate_from with the platform's layer RC"
     estimate=$out/$level.estimated.spef
   fi
   echo "skew: writing the $level netlist from $odb"
   env SKEW_PHASE=prepare SKEW_LIBS="$libs" SKEW_ODB="$odb" SKEW_NETLIST="$out/$level.v" \
-    ${estimate:+SKEW_ESTIMATE=$estimate} SKEW_SET_RC="$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl" \
+    ${estimate:+SKEW_ESTIMATE=$estimate} SKEW_ESTIMATE_FROM=$estimate_from SKEW_SET_RC="$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl" \
     timeout 1800 openroad -exit -no_init scripts/interface_skew.tcl > "$out/$level.prepare.log" 2>&1
   if [ $? -ne 0 ] || [ ! -s "$out/$level.v" ]; then
     echo "skew: could not write the $level netlist, see $out/$level.prepare.log"

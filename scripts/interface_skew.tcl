@@ -13,11 +13,13 @@ if {$phase eq "prepare"} {
   write_verilog $::env(SKEW_NETLIST)
   puts "skew: wrote [file tail $::env(SKEW_NETLIST)] from $::env(SKEW_ODB)"
 
-  # Estimate the wires of a level that has no extraction
+  # Estimate the wires of a level that has no extraction, from placement or from the
+  # global routes that a database after global routing holds
   if {[info exists ::env(SKEW_ESTIMATE)]} {
     source $::env(SKEW_SET_RC)
-    estimate_parasitics -placement -spef_file $::env(SKEW_ESTIMATE)
-    puts "skew: estimated parasitics from placement into [file tail $::env(SKEW_ESTIMATE)]"
+    set source $::env(SKEW_ESTIMATE_FROM)
+    estimate_parasitics -$source -spef_file $::env(SKEW_ESTIMATE)
+    puts "skew: estimated parasitics from $source into [file tail $::env(SKEW_ESTIMATE)]"
   }
   exit 0
 }

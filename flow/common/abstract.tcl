@@ -33,3 +33,13 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# Write the port registers' latency beside the slow view
+# The view states its tree's shortest and longest path over all registers; the top's tree
+# balances its interface registers to the registers at each port instead.
+if {$corner eq "slow" && [info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "1"
+    && $::env(DESIGN_NAME) eq "tdi_partition"} {
+  source $::env(PROJECT_ROOT)/scripts/clock_balance_eco.tcl
+  source $::env(PROJECT_ROOT)/scripts/port_latency.tcl
+  write_port_latency [ord::get_db_block] $::env(VIEW_DIR)/$::env(DESIGN_NAME)_port_latency.txt
+}

@@ -68,6 +68,14 @@ export HOLD_SLACK_MARGIN = 0.08
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0.05
 
+# Clock entry: an H-tree of sg13g2_buf_16 to the partition pins, the top's registers on a
+# branch of their own, matched to the latency of the partition's port registers
+ifeq ($(CLOCK_ENTRY),1)
+export CLOCK_ENTRY
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
+export BALANCE_LATENCY = $(PARTITION_VIEWS)/tdi_partition_port_latency.txt
+endif
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

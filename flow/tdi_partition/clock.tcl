@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TDI_SDC)
 estimate_parasitics -placement
 
+# Root buffer at the clock pin and balanced port registers
+if {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "1"} {
+  source $::env(BLOCK_DIR)/clock_entry.tcl
+  read_sdc $::env(TDI_SDC)
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

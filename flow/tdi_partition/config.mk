@@ -62,6 +62,13 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Clock entry: a root buffer beside the clock pin, balanced port registers, and the slew
+# at the pin of the top's final clock buffer (sg13g2_buf_16 driving the root buffer)
+ifeq ($(CLOCK_ENTRY),1)
+export CLOCK_ENTRY
+export TDI_CLOCK_SLEW = 0.05
+endif
+
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
