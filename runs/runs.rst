@@ -300,6 +300,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - partition 30,610 cells final (19,714 and 25,687 synthesized at 2 and 3 lanes); top 8,430
      - 11
+   * - clock entry (CLOCK_ENTRY=1), run C
+     - both levels from the frozen placement
+     - global route, flow; interface skew 270 ps (placement estimate)
+     - -0.343 (top), +0.042 (partition)
+     - -1.3 (top)
+     - +0.080
+     - n/a
+     - n/a
+     - top 258 clock cells added, partition 79
+     - 12
 
 Pictures
 --------
