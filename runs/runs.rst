@@ -310,6 +310,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 12
+   * - clock entry (CLOCK_ENTRY=1), run C
+     - both levels from the frozen placement
+     - global route, flow; interface skew 270 ps (placement estimate)
+     - -0.343 (top), +0.042 (partition)
+     - -1.3 (top)
+     - +0.080
+     - n/a
+     - n/a
+     - top 258 clock cells added, partition 79
+     - 14
 
 Pictures
 --------
