@@ -1225,8 +1225,9 @@ cells and 2,489 flops for the frozen RTL, so the change adds 461 cells, 104 of t
 The frozen partition reads only ``cfg_data[3:0]``, so synthesis removed the port registers
 of bits 4 to 15, and the frozen sign-off configuration allows those inputs as unread. The
 ECO adds the port registers of bits 4 to 11 beside the ``cfg_`` pins, reset from the
-``rst_n`` port and clocked from the leaf net of the neighbouring ``cfg_`` port registers,
-so that their clock arrives with that of the other interface registers. Bits 12 to 15 stay
+``rst_n`` port and clocked by leaf buffers of their own on the parent nets of the
+neighbouring port registers' leaves, so that their clock arrives with that of the other
+interface registers and no leaf goes over eight loads, the kit's fanout limit. Bits 12 to 15 stay
 unread, and the ECO's sign-off configuration allows those four inputs alone. The
 partition's timing and abstract views are written again, so the top sees arcs on
 ``cfg_data[11:4]`` for the first time. The top's nets to those pins must meet the
@@ -1236,13 +1237,14 @@ The offset registers and the three subtractors are placed in the free area besid
 writer in the row-buffer channel, which keeps the halo path short. That area lies about
 1,000 um north of the register block's clock gate. Clocked straight from the gate, the new
 registers would miss the clock-slew limit, as the stray registers did before the closure
-ECO, so the ECO gives them leaf buffers of their own among them, driven from the gate's
-output.
+ECO, so the ECO gives them leaf buffers of their own among them, eight registers a leaf,
+driven from the gate's output through a trunk with a repeater every 400 um and two
+distribution buffers.
 
 The ECO stitches the new flops into the partition's four chains in equal shares, 26 each,
-and puts each flop beside the nearest flop of its chain. The chains held 593 to 594 flops each before the
-change and stay within one flop of each other, well within the 10% balance rule. Every
-chain stays on clk.
+and puts each flop beside the nearest flop of its chain. The frozen database's chains hold
+622 to 623 flops each, 648 to 649 after the change, so they stay within one flop of each
+other, well within the 10% balance rule. Every chain stays on clk.
 
 The ECO script prints, and writes into its report, every instance that it adds, removes,
 resizes (with the old and new master) and moves (with the distance), and every net that it

@@ -39,3 +39,53 @@ eco-function: eco-source
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-function: failed:$$failed"; exit 1; fi; \
 	echo "eco-function: both levels passed"
+
+# Dark-level ECO on the frozen partition
+# The patched copy is synthesized by its own flow rules into a build folder of its own.
+# The ECO then runs in the flow variant dark of that folder, on a copy of the closure ECO's
+# final database, and takes the rounds of the closure ECO: route, antenna repair,
+# extraction, sizing and fill, extraction, finish.
+ECO_FLOW_BUILD = $(ECO_BUILD)/flow
+ECO_PARTITION_BUILD = $(ECO_FLOW_BUILD)/tdi_partition
+ECO_NETLIST = $(ECO_PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/base/1_synth.odb
+ECO_DARK_RESULTS = $(ECO_PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/dark
+ECO_DARK_SCRIPTS = $(addprefix $(PROJECT_ROOT)/eco/,dark_level.tcl dark_level_antennas.tcl dark_level_report.tcl) \
+  $(PARTITION_ECO_SCRIPTS)
+
+dark_run = $(call orfs,$(ECO_PARTITION_BUILD),tdi_partition) FLOW_VARIANT=dark run \
+  RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) > $(ECO_PARTITION_BUILD)/$(2).log 2>&1 || \
+  { tail -20 $(ECO_PARTITION_BUILD)/$(2).log; exit 1; }; \
+  grep '^eco: ' $(ECO_PARTITION_BUILD)/$(2).log | grep -v -E '^eco: (changed|added|removed|resized|moved|rerouted) '
+
+dark_extract = $(call dark_run,$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl,eco_extract_$(2),ECO_DATABASE=$(1) ECO_TAG=$(2))
+
+# The copy's own rules decide by its inputs' hashes whether to synthesize again. The file
+# lists that this level exports are taken out of the environment, or the copy would read the
+# frozen RTL.
+$(ECO_PARTITION_BUILD)/synth.done: $(ECO_BUILD)/source.done flow-force
+	env -u PROJECT_ROOT -u TDI_PARTITION_RTL -u TDI_TOP_RTL $(MAKE) --no-print-directory -C $(ECO_SOURCE) partition-synth FLOW_BUILD=$(ECO_FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+
+$(ECO_PARTITION_BUILD)/dark.done: $(PARTITION_BUILD)/eco.done $(ECO_PARTITION_BUILD)/synth.done $(ECO_DARK_SCRIPTS)
+	@echo "eco: dark-level ECO on the frozen partition"
+	rm -rf $(ECO_DARK_RESULTS) && mkdir -p $(ECO_DARK_RESULTS)
+	cp $(PARTITION_ECO_RESULTS)/6_final.odb $(ECO_DARK_RESULTS)/6_frozen.odb
+	cp $(PARTITION_ECO_RESULTS)/6_final.sdc $(ECO_DARK_RESULTS)/6_frozen.sdc
+	cp $(PARTITION_ECO_RESULTS)/6_final.sdc $(ECO_DARK_RESULTS)/5_route.sdc
+	cp $(PARTITION_ECO_RESULTS)/eco_eco_slow.spef $(ECO_DARK_RESULTS)/eco_frozen_slow.spef
+	cp $(PARTITION_ECO_RESULTS)/eco_eco_fast.spef $(ECO_DARK_RESULTS)/eco_frozen_fast.spef
+	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level.tcl,5_4_dark,ECO_NETLIST=$(ECO_NETLIST))
+	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level_antennas.tcl,5_4_dark_antennas)
+	$(call dark_extract,5_3_eco_route.odb,route)
+	$(call dark_run,$(PROJECT_ROOT)/flow/tdi_partition/eco_resize.tcl,5_5_dark_resize)
+	$(call dark_extract,5_route.odb,eco)
+	$(call orfs,$(ECO_PARTITION_BUILD),tdi_partition) FLOW_VARIANT=dark do-finish do-gds > $(ECO_PARTITION_BUILD)/dark_final.log 2>&1 || \
+	  { tail -20 $(ECO_PARTITION_BUILD)/dark_final.log; exit 1; }
+	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level_report.tcl,dark_report,ECO_NETLIST=$(ECO_NETLIST))
+	cp $(ECO_DARK_RESULTS)/eco_dark_level_instances.txt $(PROJECT_ROOT)/runs/
+	ln -sf $(ECO_DARK_RESULTS)/6_final.odb $(ECO_PARTITION_BUILD)/6_final.odb
+	ln -sf $(ECO_DARK_RESULTS)/6_final.gds $(ECO_PARTITION_BUILD)/6_final.gds
+	ln -sf $(ECO_PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/base/1_2_yosys.v $(ECO_PARTITION_BUILD)/1_synth.v
+	@touch $@
+
+.PHONY: partition-dark-eco
+partition-dark-eco: $(ECO_PARTITION_BUILD)/dark.done
