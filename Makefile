@@ -67,7 +67,8 @@ early: partition-place
 	  --out build/signoff/marapi_tdi.early
 
 # Sign-off of every level from a clean checkout: the flow to GDS with the partition's
-# closure ECO, the sign-off command at each level, and the project's own checks.
+# closure ECO, the sign-off command at each level, the project's own checks, and the
+# dark-level ECO on the frozen partition with its own sign-off.
 # Every step runs; the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
@@ -85,6 +86,9 @@ signoff:
 	step partition-latchup scripts/latchup_tiled.sh tdi_partition; \
 	step top-latchup scripts/latchup_tiled.sh marapi_tdi; \
 	step fourstate $(MAKE) fourstate; \
+	step partition-dark-eco $(MAKE) partition-dark-eco; \
+	step partition-dark-eco-signoff $(SIGNOFF) run signoff/tdi_partition_eco.toml -j $(JOBS) \
+	  --out build/signoff/tdi_partition_eco; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
