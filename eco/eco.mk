@@ -43,13 +43,14 @@ eco-function: eco-source
 # Dark-level ECO on the frozen partition
 # The patched copy is synthesized by its own flow rules into a build folder of its own.
 # The ECO then runs in the flow variant dark of that folder, on a copy of the closure ECO's
-# final database, and takes the rounds of the closure ECO: route, antenna repair,
-# extraction, sizing and fill, extraction, finish.
+# final database: the change and its route, an antenna check, extraction, a repair round on
+# the extraction with its route and fill, extraction again, finish and report.
 ECO_FLOW_BUILD = $(ECO_BUILD)/flow
 ECO_PARTITION_BUILD = $(ECO_FLOW_BUILD)/tdi_partition
 ECO_NETLIST = $(ECO_PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/base/1_synth.odb
 ECO_DARK_RESULTS = $(ECO_PARTITION_BUILD)/results/ihp-sg13g2/tdi_partition/dark
-ECO_DARK_SCRIPTS = $(addprefix $(PROJECT_ROOT)/eco/,dark_level.tcl dark_level_antennas.tcl dark_level_report.tcl) \
+ECO_DARK_SCRIPTS = $(addprefix $(PROJECT_ROOT)/eco/,dark_level.tcl dark_level_antennas.tcl dark_level_repair.tcl \
+  dark_level_report.tcl) \
   $(PARTITION_ECO_SCRIPTS)
 
 dark_run = $(call orfs,$(ECO_PARTITION_BUILD),tdi_partition) FLOW_VARIANT=dark run \
@@ -76,7 +77,7 @@ $(ECO_PARTITION_BUILD)/dark.done: $(PARTITION_BUILD)/eco.done $(ECO_PARTITION_BU
 	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level.tcl,5_4_dark,ECO_NETLIST=$(ECO_NETLIST))
 	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level_antennas.tcl,5_4_dark_antennas)
 	$(call dark_extract,5_3_eco_route.odb,route)
-	$(call dark_run,$(PROJECT_ROOT)/flow/tdi_partition/eco_resize.tcl,5_5_dark_resize)
+	$(call dark_run,$(PROJECT_ROOT)/eco/dark_level_repair.tcl,5_5_dark_repair)
 	$(call dark_extract,5_route.odb,eco)
 	$(call orfs,$(ECO_PARTITION_BUILD),tdi_partition) FLOW_VARIANT=dark do-finish do-gds > $(ECO_PARTITION_BUILD)/dark_final.log 2>&1 || \
 	  { tail -20 $(ECO_PARTITION_BUILD)/dark_final.log; exit 1; }

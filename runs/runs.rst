@@ -300,6 +300,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - partition 30,610 cells final (19,714 and 25,687 synthesized at 2 and 3 lanes); top 8,430
      - 11
+   * - dark-level ECO 1
+     - partition (e0be007)
+     - change placed, routed, GDS; antenna repair crashed; repair round's route stopped for time
+     - -4.715 (extracted; -3.037 before the repair route)
+     - -302.8
+     - -0.030
+     - n/a
+     - 0 router markers, 24 antenna nets
+     - 104 flops and 792 logic cells copied, 333 removed
+     - 12
 
 Pictures
 --------

@@ -74,8 +74,12 @@ wire of nets that cross the boundary. Measured again on the rebuilt design (runs
 do not: the net into a partition's first clock buffer has its 158/174 ps, and one stitched
 extraction with each boundary net as a single network gave the same arrivals.
 
-The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction
-ECO is not started.
+The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction is
+taken as an ECO on the frozen partition (`make partition-dark-eco`, runs/12). Its database
+is routed and streamed with the frozen outline, pins and macros, but setup misses by 4.7 ns
+at the slow corner on the new subtraction path (3.0 ns after a repair round whose route did
+not finish), 24 nets break the antenna rule, and its sign-off
+(signoff/tdi_partition_eco.toml) has not been run.
 
 ## Using the repository
 
@@ -95,6 +99,7 @@ only its `SIGNOFF PASS` counts as signed off.
 | `make interface-balance-trial` | the balancing ECO of runs/09 on copies of both routed levels (`BALANCE_TRIAL_DIR`, default `build/balance_trial`), ending with the interface skew; not part of the build (hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make partition-eco`, `make top-eco`, `make views` | flow stages, the closure ECOs and the hand-off views |
+| `make partition-dark-eco` | the dark-level ECO on a copy of the frozen partition in `build/eco/`, with its report and `runs/eco_dark_level_instances.txt` (about 1.5 hours on 4 threads) |
 | `make pictures`, `make cell-count` | layout pictures of both final databases in `build/pictures/`, and their cells counted by kind (runs/11) |
 
 `build/` holds every result; point it at a scratch folder (`ln -s /scratch/marapi build`)
