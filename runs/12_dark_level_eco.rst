@@ -116,8 +116,77 @@ stopped with a segmentation fault in ``RepairAntennas::setDiodeLoc`` (``dbInst::
 first in the routing session and again in a session of its own on the written database.
 The antenna step now only checks and reports, and the 24 nets stand.
 
-What was not run
-----------------
+Report
+------
 
-No part of the sign-off command has run on the ECO's database. ``signoff validate`` passes
-on signoff/tdi_partition_eco.toml.
+eco/dark_level_report.tcl compared the finished database with the frozen one. The outline,
+every pin's shapes, the pin order on each edge and the five macros are as frozen. The full
+list is in the report (``eco_dark_level.rpt``) and the added cells in
+runs/eco_dark_level_instances.txt.
+
+=============================================== =====
+kind                                            count
+=============================================== =====
+cells added                                     1,167
+cells removed                                   333
+cells resized                                   5
+cells moved (place10780, 3.78 um)               1
+nets rerouted                                   386
+new nets routed                                 1,175
+=============================================== =====
+
+The resized cells are the port registers ``pix_sol_q`` and ``pix_valid_q`` (to
+sg13g2_sdfrbpq_2) and three repair buffers, two of them (place10779 and place10780) on the
+rst_n tree that the new port registers joined. Fill is left out of the counts, since it is removed and placed again.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/tdi_partition_eco.toml -j 4 --only
+placement,frozen,corners,parasitics,slack,clocks,electrical --out
+build/signoff/tdi_partition_eco.partial`` gave:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 35 s
+   FAIL  frozen       5 of 6 items passed, 134 s
+           fail listed: 4 frozen.except names that match no change: ANTENNA_85, ...
+   PASS  parasitics   3 of 3 items passed, 161 s
+   FAIL  electrical   10 of 19 items passed, 161 s
+           fail slew/func/slow_1p08V_125C: 136 pins over; worst eco_dark_7391/A1 3.843 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 49 pins over; worst pix_lane_a_q[1]$_DFF_PN0_/Q 578.8 fF (at most 300)
+           fail port_buffers: 8 ports meet logic with no buffer or pad between: cfg_data[10], ...
+   FAIL  slack        35 of 42 items passed, 163 s
+           fail setup/func/slow_1p08V_125C: -4.7154 ns (at least 0), u_row_writer.beat_count[7]$_DFFE_PN0P_/Q
+                to u_row_writer.hold_halo[0]$_DFFE_PN0P_/D; 99 of 5446 endpoints miss, by 302.8 ns in all
+           fail hold/func/slow_1p08V_125C: -0.030347 ns (at least 0), u_phase_generator.slope_three[9]$_DFFE_PN0P_/Q
+                to u_register_block.live_slope[25]$_DFFE_PN0P_/SCD; 1 of 5446 endpoints miss
+   PASS  corners      12 of 12 items passed, 165 s
+   PASS  clocks       10 of 10 items passed, 254 s
+
+The outline, pins, pin order, ports and placement items of the frozen check pass. Sign-off
+does not count antenna diodes as cells, so the four that the sweep removed were taken out
+of the exception list, which now names 329 removed cells and the one moved buffer. Its
+figures are 1,167 cells added, 329 removed, 5 resized, 1 moved and 1,900 nets rerouted.
+Run again with that list (``--only frozen,goals --out build/signoff/tdi_partition_eco.frozen``),
+the frozen check passed 6 of 6 items, and the ECO's three count goals passed; the die-area
+goal had no figure in that run, since it comes from the placement check, which measured
+1,875,136 um2 in the first.
+The clock check passes with the new branches: the port skew and the clock slew hold. The
+setup figure equals the flow's extraction to the picosecond. The hold misses are scan links
+into the register block, whose gated clock now also drives the offset registers' trunk and
+arrives later, and the repair round held those nets, since the change does not touch them.
+
+The rest of the sign-off (function, equivalence, routing, antenna, grid, DRC, LVS, power)
+has not run on the ECO's database. Each miss stands in signoff/pending.
+
+Next steps
+----------
+
+- Buffer the port registers' nets to the channel on the extraction (the repair round does),
+  and put input buffers on ``cfg_data[11:4]``.
+- Place each cone compactly beside the row writer's hold and pending registers, and drive
+  the offset registers from the gate's first tree buffer rather than from the gate's own
+  net, so that the register block's clock keeps its delay.
+- Take the repair round through its route, with the hold repair free to touch the scan
+  links into the register block.

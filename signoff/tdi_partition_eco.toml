@@ -72,9 +72,10 @@ reason = "the widest partition register, DARK_OFFSET, is twelve bits wide; the u
 start = "build/tdi_partition/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # The cells that the sweep removed, listed by eco/dark_level_report.tcl, and one repair
-# buffer (place10780) that hold repair resized and legalization moved by 3.78 um.
+# buffer (place10780) that repair resized and legalization moved by 3.78 um. The four
+# antenna diodes that the sweep also removed are not counted here.
 except = [
-  "ANTENNA_85", "ANTENNA_86", "ANTENNA_87", "ANTENNA_88", "_27539_", "_27548_", "_27549_", "_27550_",
+  "_27539_", "_27548_", "_27549_", "_27550_",
   "_27551_", "_27552_", "_27553_", "_27554_", "_27555_", "_27556_", "_27560_", "_27561_",
   "_27562_", "_27563_", "_27564_", "_27565_", "_27566_", "_27567_", "_27568_", "_27569_",
   "_27570_", "_27571_", "_27572_", "_27573_", "_27574_", "_27575_", "_27576_", "_27577_",
@@ -117,7 +118,7 @@ except = [
   "place8896", "place8897", "place8898", "place8899", "place8900", "place8901", "place8934", "place8935",
   "place8937", "place8943", "place8958", "place8961", "place8964", "place10780",
 ]
-reason = "the dark-level ECO removes the old cones of the changed row-writer registers and row-buffer write data, with their hold cells, repair buffers and antenna diodes (333 cells), and resizes and moves one repair buffer on the new fanout of the port registers; every other frozen cell keeps its place"
+reason = "the dark-level ECO removes the old cones of the changed row-writer registers and row-buffer write data, with their hold cells and repair buffers (329 cells), and resizes and moves one repair buffer on the new fanout of the port registers; every other frozen cell keeps its place"
 
 # The change's own counts: the one moved repair buffer, the old cones, and at most three
 # times the 461 cells that synthesis adds, for the copied select logic and the clock,

@@ -78,8 +78,10 @@ The surviving mutants are listed in `doc/verification.rst`. The dark-level subtr
 taken as an ECO on the frozen partition (`make partition-dark-eco`, runs/12). Its database
 is routed and streamed with the frozen outline, pins and macros, but setup misses by 4.7 ns
 at the slow corner on the new subtraction path (3.0 ns after a repair round whose route did
-not finish), 24 nets break the antenna rule, and its sign-off
-(signoff/tdi_partition_eco.toml) has not been run.
+not finish), its long new nets miss the slew and capacitance limits, and 24 nets break the
+antenna rule. Its sign-off (signoff/tdi_partition_eco.toml) has run in part: placement,
+the frozen outline, pins and placement, corners, parasitics and clocks pass; slack and
+electrical fail, as signoff/pending lists.
 
 ## Using the repository
 
