@@ -74,8 +74,14 @@ wire of nets that cross the boundary. Measured again on the rebuilt design (runs
 do not: the net into a partition's first clock buffer has its 158/174 ps, and one stitched
 extraction with each boundary net as a single network gave the same arrivals.
 
-The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction
-ECO is not started.
+The surviving mutants are listed in `doc/verification.rst`. The dark-level subtraction is
+taken as an ECO on the frozen partition (`make partition-dark-eco`, runs/15). Its database
+is routed and streamed with the frozen outline, pins and macros, but setup misses by 4.7 ns
+at the slow corner on the new subtraction path (3.0 ns after a repair round whose route did
+not finish), its long new nets miss the slew and capacitance limits, and 24 nets break the
+antenna rule. Its sign-off (signoff/tdi_partition_eco.toml) has run in part: placement,
+the frozen outline, pins and placement, corners, parasitics and clocks pass; slack and
+electrical fail, as signoff/pending lists.
 
 ## Using the repository
 
@@ -97,6 +103,7 @@ only its `SIGNOFF PASS` counts as signed off.
 | `make partition-place`, `make partition-eco`, `make top-eco` | flow stages and the closure ECOs |
 | `make views` | the hand-off views of the frozen design in `build/views/frozen`, with a manifest (runs/12; their use is in `doc/integration.rst`) |
 | `make eco-views` | the same views of the dark-level ECO in `build/views/eco`, from the ECO's results given as variables, with its scripts and patches |
+| `make partition-dark-eco` | the dark-level ECO on a copy of the frozen partition in `build/eco/`, with its report and `runs/eco_dark_level_instances.txt` (about 1.5 hours on 4 threads) |
 | `make pictures`, `make cell-count` | layout pictures of both final databases in `build/pictures/`, and their cells counted by kind (runs/11) |
 
 `build/` holds every result; point it at a scratch folder (`ln -s /scratch/marapi build`)
