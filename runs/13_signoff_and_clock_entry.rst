@@ -29,7 +29,40 @@ with the die-area goal met (1.8751 mm2):
 Top sign-off 8
 --------------
 
-TOP_VERDICT
+``signoff run signoff/marapi_tdi.toml -j 8 --record`` ran to a verdict in 3 h 14 min
+(patience 1):
+
+.. code-block:: text
+
+   PASS lock, size, design, structure, equiv, crossings, bench, coverage, placement,
+        antenna, parasitics, electrical, slack, corners, power, grid, gatesim, clocks,
+        constrained, routing, exceptions, sdc, macros, rtl, ir, mutants, lvs, levels, goals
+   OPEN  drc  2 of 3 items passed, 11578 s
+         error run: klayout had not finished after 180 minutes (patience = 3 triples every
+         time-out); see .../drc/extra4.log
+         note: decks.extra_rules = false holds only over 10,000 cells, and this design has
+         8,434: the extra rules were run
+   figures: setup_slack_ns=0.32691 hold_slack_ns=0.078577 power_mw=191.63
+            die_area_um2=9.1082e+06 synth_cells=5936 timed_endpoints=8736
+   SIGNOFF OPEN marapi_tdi (not signed off): 29 passed; open: drc; not applicable: frozen,
+            rebuilt, faults, record
+
+So the only open item is the ``tool:`` row ``marapi_tdi:drc``. The command counts the
+top's own instances (8,434 in the final database, 5,936 at synthesis) against the
+10,000-cell bar, and so runs the kit's extra rules, which it would leave out of a release
+over that size, on a layout that also holds the four partitions. The deck that does not
+end is extra deck 4, the latch-up rules LU.c and LU.c1, run flat on one thread:
+
+.. code-block:: text
+
+   klayout -b -r drc/extra4.drc -rd input=drc/checked.gds -rd report=drc/extra4.lyrdb
+     -rd top_cell=marapi_tdi -rd topcell=marapi_tdi -rd thr=1 -rd threads=1
+     -rd run_mode=flat -rd log=/dev/null -rd no_recommended=false
+
+``patience = 1`` stays in the configuration with its reason, so that a whole run ends in a
+verdict. The next longest tool in the run was extra deck 0 at 89 minutes, about half the
+180-minute time-out; the other decks took 3 to 21 minutes, and every other check ended
+within 1,110 s (lvs).
 
 Worst paths at sign-off
 -----------------------

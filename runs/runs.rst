@@ -330,6 +330,26 @@ the runs that decided something are in the numbered files beside this one.
      - 0 router markers, 24 antenna nets
      - 104 flops and 792 logic cells copied, 333 removed
      - 15
+   * - sign-offs 6 and 7, release run
+     - partition (rebuild of 2d04337)
+     - GDS after closure ECO; ``signoff run``, again with ``--record``, and ``--release``: SIGNOFF PASS each, die-area goal met
+     - +0.090 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 436,150 um2 cells, 1.8751 mm2 die
+     - 13
+   * - sign-off 8
+     - top (rebuild of 2d04337; patience 1)
+     - whole run with ``--record``: SIGNOFF OPEN, 29 checks passed; drc open on the tool row (latch-up deck at the 180-minute time-out)
+     - +0.327 (sign-off)
+     - 0
+     - +0.079
+     - 0
+     - 0 (main decks, 5 of 6 extra decks); LVS clean
+     - 9.108 mm2 die
+     - 13
 
 Pictures
 --------
