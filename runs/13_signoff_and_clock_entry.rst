@@ -26,6 +26,12 @@ with the die-area goal met (1.8751 mm2):
             hold_slack_ns=0.018841 timed_endpoints=15536
    SIGNOFF PASS tdi_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``signoff run signoff/tdi_partition.toml -j 3 --release --out build/signoff/tdi_partition.release``
+applies the release bars (nothing may be open, and over 10,000 cells the kit's extra DRC
+rules are left out, as in the working runs). It gives the same figures and
+``SIGNOFF PASS tdi_partition: 30 passed``. The top's release run was not made: it would run
+the same latch-up deck as sign-off 8 and stop at its time-out.
+
 Top sign-off 8
 --------------
 
