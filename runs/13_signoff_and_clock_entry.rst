@@ -185,6 +185,17 @@ constraints, an H-tree at the top, balancing of both sides). It is recorded in r
 pins matched within 10 ps and the gap closed, but 270 ps of skew remained at global
 routing, so it was stopped there and stays out of the build (``CLOCK_ENTRY=1``).
 
+Rebuild after the clock-entry merge
+-----------------------------------
+
+Merging the clock-entry attempt (runs/14) changed files that the frozen flow reads
+(``constraints/tdi_partition.sdc``, both levels' ``config.mk`` and ``clock.tcl``,
+``flow/common/abstract.tcl``), with the new behaviour behind ``CLOCK_ENTRY=1``. ``make
+top-eco FLOW_THREADS=8`` on a clean worktree of a97b006 gave the closure-ECO figures above
+to the last digit at both levels, the same partition timing views byte for byte, and the
+same GDS content at both levels (KLayout's layout comparison; the files differ only in
+their time stamps). So the sign-off runs above stand for the merged scripts.
+
 Not run
 -------
 

@@ -28,8 +28,9 @@ configuration, but no sign-off yet. No release is tagged.
 ## Targets and results
 
 The figures of the frozen design come from the build of commit 2d04337 (RTL frozen at
-350b753; nothing that the flow reads has changed since) and the runs recorded in `runs/`,
-named in the last column. "Flow" figures come from OpenROAD's own extraction, the others
+350b753) and the runs recorded in `runs/`, named in the last column. The clock-entry
+scripts of runs/14 were merged later with their switch off; a rebuild at a97b006 gave the
+same closure-ECO figures and the same GDS content at both levels (runs/13). "Flow" figures come from OpenROAD's own extraction, the others
 from `signoff run`, the bench or the project's scripts.
 
 | target | specification | frozen design | run |
@@ -98,7 +99,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, the latch-up check's failing case, the ECO copy's design and bench checks (`make eco-bench`), and `signoff run --early` at both levels (22 minutes on 4 cores of a loaded machine) |
+| `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, the latch-up check's failing case, the ECO copy's design and bench checks (`make eco-bench`), and `signoff run --early` at both levels (20 minutes on 4 cores of a loaded machine) |
 | `make signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check, the tiled latch-up check at both levels among them (hours; the top's DRC with the kit's extra decks takes the longest) |
 | `make function` | lock, design, bench, coverage and mutants at both levels |
 | `make lanes2` | a bench run of the two-lane setting |
