@@ -18,7 +18,8 @@ the tree's trunk), and no supply grid. `runs/tdi_partition.png` is the partition
 **Sign-off state.** The frozen design is not signed off at the top. The partition gives
 `SIGNOFF PASS` in a whole run and in a `--release` run (sign-offs 6 and 7 and the release
 run, runs/13). The top's last whole run is sign-off 8 (runs/13): `SIGNOFF OPEN`, with 29
-checks passed and only the DRC item open. Two items stay open in `signoff/pending`: the interface clock skew, 392 ps against 100 ps, and the top's
+checks passed and only the DRC item open. Two items of the frozen design stay open in
+`signoff/pending`: the interface clock skew, 392 ps against 100 ps, and the top's
 DRC, where the sign-off command runs the kit's latch-up deck (LU.c, LU.c1) flat on one core
 until its time-out. `scripts/latchup_tiled.sh` runs those two rules of the kit's deck in
 tiles and finds no marker at either level; it stands in for that item and is not sign-off.
