@@ -71,39 +71,80 @@ early: partition-place
 # closure ECO, the sign-off command at each level, the project's own checks, and the
 # dark-level ECO on the frozen partition and the top with it, each with its own sign-off,
 # views, flat timing and interface skew.
-# Every step runs; the target fails at the end if any of them failed.
-signoff:
-	@failed=""; \
-	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	step partition-flow $(MAKE) partition-eco; \
-	step partition-signoff $(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS); \
-	step top-flow $(MAKE) top-eco; \
-	step top-signoff $(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS); \
-	step views $(MAKE) views; \
-	step flat-timing scripts/flat_timing.sh; \
-	step partition-current scripts/current_density.sh tdi_partition; \
-	step top-current scripts/current_density.sh marapi_tdi; \
-	step interface-skew scripts/interface_skew.sh; \
-	step top-scan-shift scripts/scan_shift.sh marapi_tdi; \
-	step partition-latchup scripts/latchup_tiled.sh tdi_partition; \
-	step top-latchup scripts/latchup_tiled.sh marapi_tdi; \
-	step fourstate $(MAKE) fourstate; \
-	step partition-dark-eco $(MAKE) partition-dark-eco; \
-	step eco-source $(MAKE) eco-source; \
-	step partition-dark-eco-signoff bash -c "cd build/eco/src && $(SIGNOFF) run signoff/tdi_partition_eco.toml -j $(JOBS) \
-	  --out $(CURDIR)/build/signoff/tdi_partition_eco"; \
-	step partition-dark-eco-scan-shift env PARTITION_DB=build/eco/flow/tdi_partition/6_final.odb \
-	  BUILD_DIR=build/scan_shift_eco scripts/scan_shift.sh tdi_partition; \
-	step top-dark-eco $(MAKE) top-dark-eco; \
-	step top-dark-eco-signoff bash -c "cd build/eco/src && $(SIGNOFF) run signoff/marapi_tdi_eco.toml -j $(JOBS) \
-	  --out $(CURDIR)/build/signoff/marapi_tdi_eco"; \
-	step eco-views $(MAKE) eco-top-abstract eco-views; \
-	step eco-flat-timing env FLAT_TOP=marapi_tdi_eco FLAT_PARTITION=tdi_partition_eco BUILD_DIR=build/flat_eco \
-	  scripts/flat_timing.sh; \
-	step eco-interface-skew env BUILD_DIR=build/interface_skew_eco \
+# Each step is a target of its own. It writes its output to build/signoff/steps/STEP.log and
+# its outcome to STEP.status, and never stops make, so every step runs and `make -j4 signoff`
+# runs the independent ones side by side: the frozen top's sign-off, whose DRC takes about
+# three hours, beside the dark-level ECO. Each step waits for the steps whose results it
+# reads. The target fails at the end if any step failed.
+STEPS = build/signoff/steps
+SIGNOFF_STEPS = partition-flow partition-signoff top-flow top-signoff views flat-timing \
+  partition-current top-current interface-skew top-scan-shift partition-latchup top-latchup \
+  fourstate eco-source partition-dark-eco partition-dark-eco-signoff partition-dark-eco-scan-shift \
+  top-dark-eco top-dark-eco-signoff eco-views eco-flat-timing eco-interface-skew
+run_step = mkdir -p $(STEPS); rm -f $(STEPS)/$(1).status; echo "== $(1) started $$(date +%H:%M)"; \
+  if $(2) > $(STEPS)/$(1).log 2>&1; then echo pass > $(STEPS)/$(1).status; \
+  else echo fail > $(STEPS)/$(1).status; tail -20 $(STEPS)/$(1).log; fi; \
+  echo "== $(1) $$(cat $(STEPS)/$(1).status)ed $$(date +%H:%M)"
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+step-partition-flow:
+	@$(call run_step,partition-flow,$(MAKE) partition-eco)
+step-partition-signoff: step-partition-flow
+	@$(call run_step,partition-signoff,$(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS))
+step-top-flow: step-partition-flow
+	@$(call run_step,top-flow,$(MAKE) top-eco)
+step-top-signoff: step-top-flow
+	@$(call run_step,top-signoff,$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS))
+step-views: step-partition-signoff step-top-signoff
+	@$(call run_step,views,$(MAKE) views)
+step-flat-timing: step-partition-signoff step-top-signoff
+	@$(call run_step,flat-timing,scripts/flat_timing.sh)
+step-partition-current: step-partition-signoff
+	@$(call run_step,partition-current,scripts/current_density.sh tdi_partition)
+step-top-current: step-top-signoff
+	@$(call run_step,top-current,scripts/current_density.sh marapi_tdi)
+step-interface-skew: step-partition-signoff step-top-signoff
+	@$(call run_step,interface-skew,scripts/interface_skew.sh)
+step-top-scan-shift: step-top-flow
+	@$(call run_step,top-scan-shift,scripts/scan_shift.sh marapi_tdi)
+step-partition-latchup: step-partition-flow
+	@$(call run_step,partition-latchup,scripts/latchup_tiled.sh tdi_partition)
+step-top-latchup: step-top-flow
+	@$(call run_step,top-latchup,scripts/latchup_tiled.sh marapi_tdi)
+step-fourstate:
+	@$(call run_step,fourstate,$(MAKE) fourstate)
+step-eco-source:
+	@$(call run_step,eco-source,$(MAKE) eco-source)
+step-partition-dark-eco: step-partition-flow step-eco-source
+	@$(call run_step,partition-dark-eco,$(MAKE) partition-dark-eco)
+step-partition-dark-eco-signoff: step-partition-dark-eco
+	@$(call run_step,partition-dark-eco-signoff,bash -c "cd build/eco/src && $(SIGNOFF) run \
+	  signoff/tdi_partition_eco.toml -j $(JOBS) --out $(CURDIR)/build/signoff/tdi_partition_eco")
+step-partition-dark-eco-scan-shift: step-partition-dark-eco
+	@$(call run_step,partition-dark-eco-scan-shift,env PARTITION_DB=build/eco/flow/tdi_partition/6_final.odb \
+	  BUILD_DIR=build/scan_shift_eco scripts/scan_shift.sh tdi_partition)
+step-top-dark-eco: step-partition-dark-eco step-top-flow
+	@$(call run_step,top-dark-eco,$(MAKE) top-dark-eco)
+step-top-dark-eco-signoff: step-top-dark-eco step-partition-dark-eco-signoff
+	@$(call run_step,top-dark-eco-signoff,bash -c "cd build/eco/src && $(SIGNOFF) run \
+	  signoff/marapi_tdi_eco.toml -j $(JOBS) --out $(CURDIR)/build/signoff/marapi_tdi_eco")
+step-eco-views: step-partition-dark-eco-signoff step-top-dark-eco-signoff
+	@$(call run_step,eco-views,$(MAKE) eco-top-abstract eco-views)
+step-eco-flat-timing: step-partition-dark-eco-signoff step-top-dark-eco-signoff
+	@$(call run_step,eco-flat-timing,env FLAT_TOP=marapi_tdi_eco FLAT_PARTITION=tdi_partition_eco \
+	  BUILD_DIR=build/flat_eco scripts/flat_timing.sh)
+step-eco-interface-skew: step-partition-dark-eco-signoff step-top-dark-eco-signoff
+	@$(call run_step,eco-interface-skew,env BUILD_DIR=build/interface_skew_eco \
 	  SKEW_TOP_ODB=build/eco/flow/marapi_tdi/6_final.odb SKEW_PART_ODB=build/eco/flow/tdi_partition/6_final.odb \
 	  SKEW_TOP_SPEF=build/signoff/marapi_tdi_eco/parasitics/slow_1p08V_125C.spef \
-	  SKEW_PART_SPEF=build/signoff/tdi_partition_eco/parasitics/slow_1p08V_125C.spef scripts/interface_skew.sh; \
+	  SKEW_PART_SPEF=build/signoff/tdi_partition_eco/parasitics/slow_1p08V_125C.spef scripts/interface_skew.sh)
+
+signoff: $(addprefix step-,$(SIGNOFF_STEPS))
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(STEPS)/$$step.status 2>/dev/null || echo missing); \
+	  printf '%-32s %s\n' $$step $$status; \
+	  [ "$$status" = pass ] || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
