@@ -81,22 +81,30 @@ SIGNOFF_STEPS = partition-flow partition-signoff top-flow top-signoff views flat
   partition-current top-current interface-skew top-scan-shift partition-latchup top-latchup \
   fourstate eco-source partition-dark-eco partition-dark-eco-signoff partition-dark-eco-scan-shift \
   top-dark-eco top-dark-eco-signoff eco-views eco-flat-timing eco-interface-skew
-run_step = mkdir -p $(STEPS); rm -f $(STEPS)/$(1).status; echo "== $(1) started $$(date +%H:%M)"; \
-  if $(2) > $(STEPS)/$(1).log 2>&1; then echo pass > $(STEPS)/$(1).status; \
-  else echo fail > $(STEPS)/$(1).status; tail -20 $(STEPS)/$(1).log; fi; \
+# A step runs only if the steps that it waits for passed; the flow's own rules are not written
+# for parallel jobs, so each step's make runs one job at a time.
+STEP_MAKE = $(MAKE) -j1
+run_step = mkdir -p $(STEPS); rm -f $(STEPS)/$(1).status; \
+  for need in $(patsubst step-%,%,$^); do \
+    [ "$$(cat $(STEPS)/$$need.status 2>/dev/null)" = pass ] || echo "not run: step $$need did not pass"; \
+  done > $(STEPS)/$(1).log; \
+  if [ -s $(STEPS)/$(1).log ]; then echo fail > $(STEPS)/$(1).status; cat $(STEPS)/$(1).log; \
+  else echo "== $(1) started $$(date +%H:%M)"; \
+    if $(2) > $(STEPS)/$(1).log 2>&1; then echo pass > $(STEPS)/$(1).status; \
+    else echo fail > $(STEPS)/$(1).status; tail -20 $(STEPS)/$(1).log; fi; fi; \
   echo "== $(1) $$(cat $(STEPS)/$(1).status)ed $$(date +%H:%M)"
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 step-partition-flow:
-	@$(call run_step,partition-flow,$(MAKE) partition-eco)
+	@$(call run_step,partition-flow,$(STEP_MAKE) partition-eco)
 step-partition-signoff: step-partition-flow
 	@$(call run_step,partition-signoff,$(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS))
 step-top-flow: step-partition-flow
-	@$(call run_step,top-flow,$(MAKE) top-eco)
+	@$(call run_step,top-flow,$(STEP_MAKE) top-eco)
 step-top-signoff: step-top-flow
 	@$(call run_step,top-signoff,$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS))
 step-views: step-partition-signoff step-top-signoff
-	@$(call run_step,views,$(MAKE) views)
+	@$(call run_step,views,$(STEP_MAKE) views)
 step-flat-timing: step-partition-signoff step-top-signoff
 	@$(call run_step,flat-timing,scripts/flat_timing.sh)
 step-partition-current: step-partition-signoff
@@ -112,11 +120,11 @@ step-partition-latchup: step-partition-flow
 step-top-latchup: step-top-flow
 	@$(call run_step,top-latchup,scripts/latchup_tiled.sh marapi_tdi)
 step-fourstate:
-	@$(call run_step,fourstate,$(MAKE) fourstate)
+	@$(call run_step,fourstate,$(STEP_MAKE) fourstate)
 step-eco-source:
-	@$(call run_step,eco-source,$(MAKE) eco-source)
+	@$(call run_step,eco-source,$(STEP_MAKE) eco-source)
 step-partition-dark-eco: step-partition-flow step-eco-source
-	@$(call run_step,partition-dark-eco,$(MAKE) partition-dark-eco)
+	@$(call run_step,partition-dark-eco,$(STEP_MAKE) partition-dark-eco)
 step-partition-dark-eco-signoff: step-partition-dark-eco
 	@$(call run_step,partition-dark-eco-signoff,bash -c "cd build/eco/src && $(SIGNOFF) run \
 	  signoff/tdi_partition_eco.toml -j $(JOBS) --out $(CURDIR)/build/signoff/tdi_partition_eco")
@@ -124,12 +132,12 @@ step-partition-dark-eco-scan-shift: step-partition-dark-eco
 	@$(call run_step,partition-dark-eco-scan-shift,env PARTITION_DB=build/eco/flow/tdi_partition/6_final.odb \
 	  BUILD_DIR=build/scan_shift_eco scripts/scan_shift.sh tdi_partition)
 step-top-dark-eco: step-partition-dark-eco step-top-flow
-	@$(call run_step,top-dark-eco,$(MAKE) top-dark-eco)
+	@$(call run_step,top-dark-eco,$(STEP_MAKE) top-dark-eco)
 step-top-dark-eco-signoff: step-top-dark-eco step-partition-dark-eco-signoff
 	@$(call run_step,top-dark-eco-signoff,bash -c "cd build/eco/src && $(SIGNOFF) run \
 	  signoff/marapi_tdi_eco.toml -j $(JOBS) --out $(CURDIR)/build/signoff/marapi_tdi_eco")
 step-eco-views: step-partition-dark-eco-signoff step-top-dark-eco-signoff
-	@$(call run_step,eco-views,$(MAKE) eco-top-abstract eco-views)
+	@$(call run_step,eco-views,$(STEP_MAKE) eco-top-abstract eco-views)
 step-eco-flat-timing: step-partition-dark-eco-signoff step-top-dark-eco-signoff
 	@$(call run_step,eco-flat-timing,env FLAT_TOP=marapi_tdi_eco FLAT_PARTITION=tdi_partition_eco \
 	  BUILD_DIR=build/flat_eco scripts/flat_timing.sh)
