@@ -444,6 +444,9 @@ foreach buffer $port_buffers {
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $added {
     set name [$inst getName]
+    if {[dict get $free $name]} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0

@@ -22,34 +22,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set stage dark_top_$::env(DARK_TOP_PARASITICS)
 
-# The top takes the ECO'd partition's abstract in place of the frozen one, which the frozen
-# database holds: its obstructions reach 0.96 um nearer the west edge. The LEF is read as a
-# library of its own name from the objects folder (in the results folder, beside the DEF,
-# the GDS merge read it as a second tdi_partition), and the four instances take its master;
-# the pins are the same.
-set frozen_master ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tdi_partition"} {
-    set frozen_master [$inst getMaster]
+# The database is the frozen top's, built again from its DEF on the ECO'd partition's
+# abstract by eco/dark_top_rebase.tcl, so it holds one tdi_partition master: the ECO's, whose
+# obstructions reach 0.96 um nearer the west edge than the frozen one's.
+set partition_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findMaster tdi_partition] ne "NULL"} {
+    lappend partition_masters [$lib getName]
   }
 }
-if {$frozen_master eq ""} {
-  error "eco: the top holds no tdi_partition instance"
-}
-if {[[$frozen_master getLib] getName] ne "tdi_partition_eco_abstract"} {
-  file copy -force $::env(PARTITION_VIEWS)/tdi_partition.lef $::env(OBJECTS_DIR)/tdi_partition_eco_abstract.lef
-  read_lef -library $::env(OBJECTS_DIR)/tdi_partition_eco_abstract.lef
-  set eco_master [[[ord::get_db] findLib tdi_partition_eco_abstract] findMaster tdi_partition]
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $frozen_master} {
-      if {![$inst swapMaster $eco_master]} {
-        error "eco: [$inst getName] could not take the ECO partition's abstract"
-      }
-      incr swapped
-    }
-  }
-  puts "eco: $swapped partitions take the ECO partition's abstract"
+if {[llength $partition_masters] != 1} {
+  error "eco: the top's database holds [llength $partition_masters] tdi_partition masters ($partition_masters)"
 }
 set result [expr {[info exists ::env(DARK_TOP_RESULT)] ? $::env(DARK_TOP_RESULT) : ""}]
 

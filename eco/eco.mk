@@ -144,12 +144,14 @@ $(ECO_PARTITION_BUILD)/abstract.done: $(ECO_PARTITION_BUILD)/dark.done
 
 # The top with the ECO'd partition
 # The top starts from the frozen top's routed database and extraction and takes the ECO'd
-# partition's views and GDS. eco/dark_top.tcl times it at both corners: setup or hold misses
-# stop the rule, and the top's drivers that miss slew or capacitance get the next drive
-# strength, with their nets routed again (5_5_dark_top.odb), since the top is changed only
-# where its timing needs it. A second round sizes on the first one's extraction, since a
-# rerouted net can push a neighbour over its limit, and its database is extracted and checked
-# again. Finish and GDS then run in the flow variant dark of the ECO's top folder.
+# partition's views and GDS; its database is built again from DEF on the ECO's abstract alone
+# (eco/dark_top_rebase.tcl), so that it holds one tdi_partition master. eco/dark_top.tcl times
+# it at both corners: setup or hold misses stop the rule, and the top's drivers that miss slew
+# or capacitance get the next drive strength, with their nets routed again (5_5_dark_top.odb),
+# since the top is changed only where its timing needs it. A second round sizes on the first
+# one's extraction, since a rerouted net can push a neighbour over its limit, and its database
+# is extracted and checked again. Finish and GDS then run in the flow variant dark of the
+# ECO's top folder.
 ECO_TOP_DARK_BUILD = $(ECO_FLOW_BUILD)/marapi_tdi
 ECO_TOP_DARK_RESULTS = $(ECO_TOP_DARK_BUILD)/results/ihp-sg13g2/marapi_tdi/dark
 TOP_FROZEN_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marapi_tdi/eco
@@ -160,13 +162,18 @@ dark_top_run = $(eco_top_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/dark_top.tcl R
   { tail -20 $(ECO_TOP_DARK_BUILD)/$(1).log; exit 1; }; \
   grep '^eco: ' $(ECO_TOP_DARK_BUILD)/$(1).log
 
+dark_top_rebase = $(eco_top_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/dark_top_rebase.tcl RUN_LOG_NAME_STEM=5_4_rebase_$(1) \
+  DARK_TOP_REBASE=$(1) DARK_TOP_SOURCE=$(2) DARK_TOP_RESULT=$(3) > $(ECO_TOP_DARK_BUILD)/5_4_rebase_$(1).log 2>&1 || \
+  { tail -20 $(ECO_TOP_DARK_BUILD)/5_4_rebase_$(1).log; exit 1; }; \
+  grep '^eco: ' $(ECO_TOP_DARK_BUILD)/5_4_rebase_$(1).log
+
 dark_top_extract = $(eco_top_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tdi_partition/eco_extract.tcl \
   RUN_LOG_NAME_STEM=eco_extract_$(2) BLOCK_DIR=$(PROJECT_ROOT)/flow/tdi_partition ECO_DATABASE=$(1) ECO_TAG=$(2) \
   > $(ECO_TOP_DARK_BUILD)/eco_extract_$(2).log 2>&1 || { tail -20 $(ECO_TOP_DARK_BUILD)/eco_extract_$(2).log; exit 1; }; \
   grep '^eco: ' $(ECO_TOP_DARK_BUILD)/eco_extract_$(2).log
 
 $(ECO_TOP_DARK_BUILD)/hash/dark: flow-force
-	@$(call hash_inputs,$@,$(PROJECT_ROOT)/eco/dark_top.tcl $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco_timing.tcl eco_extract.tcl))
+	@$(call hash_inputs,$@,$(PROJECT_ROOT)/eco/dark_top.tcl $(PROJECT_ROOT)/eco/dark_top_rebase.tcl $(addprefix $(PROJECT_ROOT)/flow/tdi_partition/,eco_timing.tcl eco_extract.tcl))
 
 $(ECO_TOP_DARK_BUILD)/dark.done: $(TOP_BUILD)/eco.done $(ECO_PARTITION_BUILD)/abstract.done $(ECO_TOP_DARK_BUILD)/hash/dark
 	@echo "eco: the top with the ECO'd partition"
@@ -175,7 +182,9 @@ $(ECO_TOP_DARK_BUILD)/dark.done: $(TOP_BUILD)/eco.done $(ECO_PARTITION_BUILD)/ab
 	cp $(TOP_FROZEN_RESULTS)/5_route.odb $(ECO_TOP_DARK_RESULTS)/5_4_frozen.odb
 	cp $(TOP_FROZEN_RESULTS)/eco_eco_slow.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_slow.spef
 	cp $(TOP_FROZEN_RESULTS)/eco_eco_fast.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_fast.spef
-	$(call dark_top_run,5_4_dark_top,5_4_frozen.odb,frozen,5_5_dark_top.odb)
+	$(call dark_top_rebase,def,5_4_frozen.odb,)
+	$(call dark_top_rebase,odb,5_4_frozen.odb,5_4_rebased.odb)
+	$(call dark_top_run,5_4_dark_top,5_4_rebased.odb,frozen,5_5_dark_top.odb)
 	$(call dark_top_extract,5_5_dark_top.odb,dark)
 	$(call dark_top_run,5_5_dark_top,5_5_dark_top.odb,dark,5_6_dark_top.odb)
 	$(call dark_top_extract,5_6_dark_top.odb,dark2)
