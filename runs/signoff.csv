@@ -30,15 +30,15 @@ tdi_partition,timed_endpoints,15536
 tdi_partition,wire_length_um,1.64819e+06
 tdi_partition_eco,bench_line_cycles,576
 tdi_partition_eco,bench_output_latency_cycles,17
-tdi_partition_eco,cell_area_um2,464365
+tdi_partition_eco,cell_area_um2,464298
 tdi_partition_eco,core_area_um2,1.81522e+06
 tdi_partition_eco,die_area_um2,1.87514e+06
 tdi_partition_eco,excepted_endpoints,0
 tdi_partition_eco,exceptions,4
-tdi_partition_eco,hold_slack_ns,0.012209
+tdi_partition_eco,hold_slack_ns,0.045893
 tdi_partition_eco,period_ns,8.474
-tdi_partition_eco,power_mw,44.5174
-tdi_partition_eco,setup_slack_ns,0.092432
+tdi_partition_eco,power_mw,44.4753
+tdi_partition_eco,setup_slack_ns,0.095373
 tdi_partition_eco,synth_cells,26148
 tdi_partition_eco,timed_endpoints,16160
-tdi_partition_eco,wire_length_um,1.84507e+06
+tdi_partition_eco,wire_length_um,1.83857e+06
