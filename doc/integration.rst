@@ -246,11 +246,13 @@ from these variables, and stops before writing anything if one of its inputs is 
 The sign-off runs are taken from ``build/signoff/tdi_partition_eco`` and
 ``build/signoff/marapi_tdi_eco``. The defaults point at the results of ``make
 partition-dark-eco``, ``make partition-dark-views`` and ``make top-dark-eco``. The ECO'd
-partition is signed off (runs/17) and its own views (``make partition-dark-views``) are
-written from that database. The top with it takes the ECO partition's abstract and five
-sized drivers; its sign-off has run without the DRC item, so its views rest on a top that
-is not signed off (runs/17). ``make eco-top-abstract`` has written the top's views of the
-ECO; ``make eco-views`` has not collected the set.
+partition is signed off (runs/18) and its own views (``make partition-dark-views``) are
+written from that database. The top with it is the frozen top's routed database built again
+on the ECO partition's abstract; no top cell changed, since the top meets its timing and
+electrical limits with the ECO partition's views (runs/18). ``make eco-top-abstract`` and
+``make eco-views`` wrote the set of runs/18, 48 files with the manifest. The pins, the pin
+orders, the supply pins, the outlines and the partition's port budgets (its SDC is not
+patched) are those of the frozen design.
 
 Clock latency
 =============

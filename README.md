@@ -24,11 +24,12 @@ DRC, where the sign-off command runs the kit's latch-up deck (LU.c, LU.c1) flat 
 until its time-out. `scripts/latchup_tiled.sh` runs those two rules of the kit's deck in
 tiles and finds no marker at either level; it stands in for that item and is not sign-off.
 The dark-level ECO (requirement 9) is built as a database ECO on the frozen partition:
-the ECO'd partition gives `SIGNOFF PASS` in a whole run and in a `--release` run (runs/17),
-with setup +0.092 ns and hold +0.012 ns. The frozen top with the ECO'd partition (five
-drivers sized in place) is not signed off: its sign-off, run without the DRC item, fails
-the macro-view check (runs/17).
-No release is tagged, and `make signoff` has not run from a clean clone.
+the ECO'd partition gives `SIGNOFF PASS` in a whole run and in a `--release` run (runs/18),
+with setup +0.095 ns and hold +0.046 ns, and flat timing across both levels passes on the
+ECO. The top with the ECO'd partition is the frozen top with the ECO's abstract, no top cell
+changed; its whole sign-off run is recorded in runs/18.
+No release is tagged. `make signoff` has not run to its end from a clean clone: its steps of
+the frozen design ran in a clean clone of fbb8265 (runs/18).
 
 ## Targets and results
 
@@ -57,23 +58,25 @@ from `signoff run`, the bench or the project's scripts.
 | interface clock skew | within 100 ps at slow | 392 ps: partition clock pins 203 ps apart, port registers 312 ps inside each partition, top interface registers 290 ps. Three balancing attempts missed (runs/08, runs/09); the 270 ps gap that defeated them is the partition's own buf_4 clock driver when timed alone (runs/13) | `scripts/interface_skew.sh`, `scripts/clock_entry.sh` (runs/13) |
 | power | (recorded) | 43.47 mW per partition at the workload; top 191.6 mW (macros, the partitions among them, 173.9 mW) | partition sign-off 7, top sign-off 6 (runs/09) |
 
-The dark-level ECO's figures come from the ECO built with the scripts of commit e1a7ce9 on
-the frozen build above (runs/17), from the ECO's own logs and from the ECO's sign-off runs,
-`signoff run signoff/tdi_partition_eco.toml --record` and `--release` from a copy of the
-patched copy's root (both SIGNOFF PASS), against the same limits:
+The dark-level ECO's figures come from the ECO built by its make rules with the scripts of
+commit 12882d3 on the frozen build above (runs/18), from the ECO's own logs and from the
+ECO's sign-off runs, `signoff run signoff/tdi_partition_eco.toml --record` and `--release`
+and `signoff run signoff/marapi_tdi_eco.toml --record`, from a copy of the patched copy's
+root, against the same limits:
 
 | target | specification | dark-level ECO | run |
 |---|---|---|---|
-| function | frozen output with every offset at 0; the new section's cases | the eleven frozen runs and dark_level pass on the patched copy; `line_cycles` 576, `output_latency_cycles` 17; mutants 29 of 30, control 17 of 20 | ECO sign-off (bench, mutants), `make eco-bench` |
-| core clock, partition | as frozen | setup +0.092 ns, hold +0.012 ns (fast corner), both modes | ECO sign-off and release run (runs/17) |
-| slew, capacitance | kit limits | met | ECO sign-off (electrical) |
-| power | (recorded) | 44.52 mW per partition at the workload (43.47 mW frozen) | ECO sign-off (power) |
-| outline, pins, pin order, macros | as frozen | as frozen ([frozen] check, 6 of 6 items) | ECO sign-off (frozen), eco/dark_level_report.tcl |
-| routing, antennas, DRC, LVS | clean | clean (main decks) | ECO sign-off (routing, antenna, drc, lvs) |
-| scan | four chains | 648, 648, 648 and 649 flops; every chain shifts its pattern | `scripts/scan_shift.sh` on the ECO'd partition (runs/17) |
-| change, partition | (goals of the ECO's configuration) | 1,902 cells added, 333 removed, 20 resized, 12 moved, 696 nets rerouted | eco/dark_level_report.tcl (runs/17) |
-| core clock, top with the ECO partition | as frozen | setup +0.155 ns, hold +0.060 ns (fast corner), both modes; slew and capacitance met; LVS clean; 195.8 mW. Not signed off: `macros` fails (the top's database holds the frozen partition's abstract beside the ECO one's, and the check reads the frozen one) and DRC was not run | `signoff run signoff/marapi_tdi_eco.toml --only` every check but drc and record: SIGNOFF FAIL, 28 passed (runs/17) |
-| change, top | (goals) | 5 cfg_data drivers sized from sg13g2_buf_2 to buf_4 in place; the four partitions take the ECO partition's abstract | eco/dark_top.tcl (runs/17) |
+| function | frozen output with every offset at 0; the new section's cases | the eleven frozen runs and dark_level pass on the patched copy; `line_cycles` 576, `output_latency_cycles` 17; mutants 29 of 30, control 17 of 20 (partition), 28 of 30, control 14 of 20 (top) | ECO sign-offs (bench, mutants), `make eco-bench` |
+| core clock, partition | as frozen | setup +0.095 ns, hold +0.046 ns (fast corner), both modes | ECO sign-off and release run (runs/18) |
+| flat timing | as frozen | setup +0.095 ns, hold +0.046 ns, both inside the partitions; the worst recovery from rst_n +0.193 ns (frozen registers), both modes, slow and fast | `scripts/flat_timing.sh` on the ECO (runs/18) |
+| slew, capacitance | kit limits | met at both levels | ECO sign-offs (electrical) |
+| power | (recorded) | 44.48 mW per partition at the workload (43.47 mW frozen) | ECO sign-off (power) |
+| outline, pins, pin order, macros | as frozen | as frozen ([frozen] check at both levels) | ECO sign-offs (frozen), eco/dark_level_report.tcl |
+| routing, antennas, DRC, LVS | clean | partition: clean (main decks); top: LVS clean, DRC in runs/18 | ECO sign-offs (routing, antenna, drc, lvs) |
+| scan | four chains | 648, 648, 648 and 649 flops; every chain shifts its pattern | `scripts/scan_shift.sh` on the ECO'd partition (runs/18) |
+| interface clock skew | within 100 ps at slow | 391 ps (392 ps frozen) | `scripts/interface_skew.sh` on the ECO (runs/18) |
+| change, partition | (goals of the ECO's configuration) | 1,921 cells added, 333 removed, 14 resized, 8 moved, 670 nets rerouted | eco/dark_level_report.tcl (runs/18) |
+| change, top | (goals) | none: the top's database is built again from its DEF on the ECO partition's abstract, and meets its timing and electrical limits with the ECO partition's views (setup +0.385 ns, hold +0.079 ns on the frozen top's extraction), so no cell is sized | eco/dark_top_rebase.tcl, eco/dark_top.tcl (runs/18) |
 
 ## Status
 
@@ -98,13 +101,14 @@ Open:
   cells (8,434) against the 10,000-cell bar above which it leaves the kit's extra rules out,
   so it runs them on a layout that holds all four partitions, and their latch-up deck runs
   flat on one core past the time-out. The tiled check stands in.
-- The dark-level ECO's top: its sign-off has run without the DRC item, which takes hours
-  there for the reason above; `macros` fails since the top's database holds both partition abstracts (runs/17); flat timing on the ECO misses by 0.301 ns on the recovery of the new cfg_data port
-  registers from rst_n, which the partition alone meets by 0.311 ns, and the interface skew
-  on the ECO is 404 ps (runs/17).
-- `make signoff` has not run from a clean clone, and no release is tagged. The
-  partition's ECO rule (`make partition-dark-eco`) ran from end to end in a build of its
-  own and gave the same DEF and netlist as the database that was signed off (runs/17).
+- The interface skew on the ECO, 391 ps (runs/18), for the same reason as the frozen
+  design's.
+- `make signoff` has not run to its end from a clean clone, and no release is tagged. Its
+  steps now run side by side under `make -j4 signoff` (runs/18); by the durations of the
+  runs recorded here its critical path, the frozen partition, the ECO, its partition's
+  sign-off and its top's sign-off with the three-hour DRC, is six to seven hours. The steps of
+  the frozen design ran in a clean clone of fbb8265 (runs/18).
+- The tops' release runs: the frozen top's is recorded in runs/18; the ECO top's was not run.
 
 ## Using the repository
 
@@ -116,7 +120,7 @@ only its `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, the latch-up check's failing case, the ECO copy's design and bench checks (`make eco-bench`), and `signoff run --early` at both levels (20 minutes on 4 cores of a loaded machine) |
-| `make signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check, the tiled latch-up check at both levels among them, then the dark-level ECO: its partition, its sign-off (run from the patched copy's root, `build/eco/src`, where the bench finds the patched case files), the top with it and that top's sign-off, their views, flat timing and interface skew (hours; the top's DRC with the kit's extra decks takes the longest). It has not run from a clean clone |
+| `make -j4 signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check, the tiled latch-up check at both levels among them, and the dark-level ECO: its partition, its sign-off (run from the patched copy's root, `build/eco/src`, where the bench finds the patched case files), the top with it and that top's sign-off, their views, flat timing and interface skew. Each step is a target of its own (`step-NAME`), with its log and status in `build/signoff/steps`; it runs only when the steps it reads passed, and the target lists every step's outcome and fails if any failed. Six to seven hours with four steps side by side; each top's DRC with the kit's extra decks takes about three. It has not run to its end from a clean clone |
 | `make function` | lock, design, bench, coverage and mutants at both levels |
 | `make lanes2` | a bench run of the two-lane setting |
 | `make fourstate`, `make scan-shift`, `make latchup-case` | own checks with their failing cases (the last is the tiled latch-up check's) |
@@ -129,8 +133,8 @@ only its `SIGNOFF PASS` counts as signed off.
 | `make partition-place`, `make partition-eco`, `make top-eco` | flow stages and the closure ECOs |
 | `make views` | the hand-off views of the frozen design in `build/views/frozen`, with a manifest (runs/12; their use is in `doc/integration.rst`) |
 | `make eco-views` | the same views of the dark-level ECO in `build/views/eco`, from the ECO's results given as variables, with its scripts and patches |
-| `make partition-dark-eco` | the dark-level ECO on a copy of the frozen partition in `build/eco/`: the change, a repair round and a sizing round on the extraction, with its report, `runs/eco_dark_level_instances.txt` and a check that the [frozen] exception list is as `scripts/eco_frozen_except.py` writes it (about 100 minutes on 8 threads, runs/17) |
-| `make partition-dark-views`, `make top-dark-eco` | the ECO'd partition's timing views and abstract; the frozen top with the ECO'd partition's abstract, timed with its views (`eco/dark_top.tcl`, which stops on a setup or hold miss and sizes the top's drivers of slew and capacitance misses in two rounds), and streamed with the ECO'd partition's GDS |
+| `make partition-dark-eco` | the dark-level ECO on a copy of the frozen partition in `build/eco/`: the change, a repair round and a sizing round on the extraction, with its report, `runs/eco_dark_level_instances.txt` and a check that the [frozen] exception list is as `scripts/eco_frozen_except.py` writes it (about 70 minutes on 8 threads, runs/18) |
+| `make partition-dark-views`, `make top-dark-eco` | the ECO'd partition's timing views and abstract; the frozen top built again from its DEF on the ECO'd partition's abstract alone (`eco/dark_top_rebase.tcl`), timed with its views (`eco/dark_top.tcl`, which stops on a setup or hold miss and sizes the top's drivers of slew and capacitance misses in two rounds), and streamed with the ECO'd partition's GDS |
 | `make eco-designs` | checks that `designs/*_eco.json` are as `scripts/eco_designs.py` writes them from the patched copy, and that the check fails on a description with a run left out (part of `make eco-bench`) |
 | `make pictures`, `make cell-count` | layout pictures of both final databases in `build/pictures/`, and their cells counted by kind (runs/11) |
 
