@@ -110,3 +110,33 @@ only if they passed, and each step's make runs one job at a time, since the flow
 raced under ``-j`` (the first try in a clean clone failed in synthesis, reading
 ``1_2_yosys.v`` before it was written). ``make -j4 signoff`` then runs the frozen top's
 sign-off beside the dark-level ECO.
+
+The frozen design's steps in a clean clone
+------------------------------------------
+
+A clean clone of fbb8265 with an empty build folder ran the frozen design's steps of
+``make signoff`` with ``make -j3 JOBS=4 FLOW_THREADS=4`` (every step but the ECO's), on a
+machine shared with the ECO's runs:
+
+.. code-block:: text
+
+   partition-flow      13:51 to 15:21  passed  (synthesis through the closure ECO, views)
+   partition-signoff   15:21 to 15:43  passed  SIGNOFF PASS tdi_partition: 29 passed
+                       setup_slack_ns=0.089564 hold_slack_ns=0.018841 power_mw=43.47
+   top-flow            15:21 to 15:53  passed  closure ECO: setup +0.375 ns, hold +0.079 ns
+   partition-current   passed          CURRENT PASS
+   partition-latchup   passed          LATCHUP PASS, 0 markers
+   top-scan-shift      passed          SCANSHIFT PASS
+   top-latchup         passed          LATCHUP PASS, 0 markers
+   fourstate           passed
+   top-signoff         started 15:53
+
+The partition's figures are those of runs/10 and runs/13 to the last digit, and the top's
+closure ECO reports the figures of runs/10, so the frozen design is rebuilt from the
+committed files.
+
+CI
+--
+
+``.ci/run`` on a clean worktree of 74779ab (empty HOME, 4 threads, machine shared with three
+sign-off runs) passed in 25 min 15 s.

@@ -380,6 +380,26 @@ the runs that decided something are in the numbered files beside this one.
      - not run; LVS clean
      - 5 cells resized
      - 17
+   * - dark-level ECO, port registers at their pins
+     - partition (scripts of 12882d3; make rule end to end)
+     - new cfg_data port registers and input buffers kept beside their pins, repair and sizing rounds, routed, antenna diodes, filled and streamed; ``signoff run --record`` and ``--release`` of the ECO: SIGNOFF PASS; flat timing on the ECO: FLAT PASS
+     - +0.095 (sign-off)
+     - 0
+     - +0.046
+     - 0
+     - 0 (main decks); LVS clean
+     - 1,921 cells added, 333 removed, 14 resized, 8 moved; 464,298 um2 cells
+     - 18
+   * - rebuild in a clean clone
+     - partition and top (fbb8265)
+     - the frozen design's steps of ``make signoff``; partition sign-off SIGNOFF PASS
+     - +0.090 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (main decks); LVS clean
+     - as runs/13
+     - 18
 
 Pictures
 --------
@@ -388,7 +408,7 @@ Pictures
 them from the final databases of both levels with ``scripts/picture_shapes.tcl`` and
 ``flow/common/picture.py``. The committed ones come from the rebuild of runs/11. Set
 ``PICTURE_PARTITION_DB`` and ``PICTURE_TOP_DB`` to draw other databases:
-``tdi_partition_eco.png`` is the dark-level ECO's partition of runs/16, drawn with
+``tdi_partition_eco.png`` is the dark-level ECO's partition of runs/18, drawn with
 ``make pictures PICTURES=build/pictures_eco`` and both variables set to the ECO's final
 databases. The offset registers and the new cones sit in the east part of the channel
 between the two row-buffer banks.
