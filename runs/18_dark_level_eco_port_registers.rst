@@ -80,6 +80,38 @@ top with the ECO's abstract: 0 cells added, removed, resized or moved at the top
 ``make eco-top-abstract`` wrote the top's ECO views, and ``make eco-views`` collected 48
 files with their manifest in ``build/views/eco``.
 
+The top's sign-off on the ECO
+-----------------------------
+
+``signoff run signoff/marapi_tdi_eco.toml -j 8 --record`` (from the same copy, 15:18 to
+18:35):
+
+.. code-block:: text
+
+   PASS  size, design, structure, equiv, crossings, bench, antenna, placement, parasitics,
+         grid, electrical, slack, gatesim, corners, frozen, exceptions, constrained, clocks,
+         macros, sdc, power, coverage, routing, rtl, ir, mutants, lvs, levels, goals
+   ERROR drc  2 of 3 items passed, 11683 s
+         error run: klayout had not finished after 180 minutes (patience = 3 triples every
+         time-out); see .../drc/extra4.log
+         note: decks.extra_rules = false holds only over 10,000 cells, and this design has
+         8,434: the extra rules were run
+   figures: setup_slack_ns=0.33608 hold_slack_ns=0.078577 power_mw=195.64
+            cell_area_um2=1.6327e+05 timed_endpoints=8800
+   SIGNOFF FAIL marapi_tdi_eco (not signed off): 29 passed; failed: drc; not applicable:
+            lock, rebuilt, faults, record
+
+``macros`` passes on the rebuilt database (7 of 7 items). The only item that did not pass is
+DRC, for the reason of the frozen top's ``tool:`` row: the front-end and back-end main
+decks, the wells check and extra decks 0, 1, 2, 3 and 5 ended with 0 markers, and the latch-up
+deck (extra deck 4) stopped at the time-out. The obstructions of the ECO's abstract, 0.96 um
+nearer the west edge, are thus checked against the top's wires by the main decks. The run
+gave FAIL, not OPEN, because ``signoff/pending`` had no row for this level's DRC; the row
+``marapi_tdi_eco:drc`` was added after the run, with the frozen row's reason, and the top's
+sign-off on the ECO has not been run again with it. Mutants: 28 of 30 and 14 of 20, the
+survivors of the frozen top plus ``row_writer.sv:122`` of the patched file, answered in the
+verification plan.
+
 Flat timing and interface skew on the ECO
 -----------------------------------------
 

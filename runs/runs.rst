@@ -400,6 +400,16 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks); LVS clean
      - as runs/13
      - 18
+   * - top with the ECO'd partition
+     - top (scripts of 12882d3; make rule end to end)
+     - frozen top built again from DEF on the ECO partition's abstract, no cell changed, streamed; ``signoff run --record``: SIGNOFF FAIL, 29 passed, drc failed on the latch-up deck's time-out (the frozen top's tool row)
+     - +0.336 (sign-off)
+     - 0
+     - +0.079
+     - 0
+     - 0 (main decks, 5 of 6 extra decks); LVS clean
+     - no cell changed; 195.64 mW
+     - 18
 
 Pictures
 --------

@@ -14,6 +14,21 @@ marapi_tdi,setup_slack_ns,0.326908
 marapi_tdi,synth_cells,5936
 marapi_tdi,timed_endpoints,8736
 marapi_tdi,wire_length_um,962053
+marapi_tdi_eco,bench_line_cycles,576
+marapi_tdi_eco,bench_output_latency_cycles,17
+marapi_tdi_eco,cell_area_um2,163274
+marapi_tdi_eco,core_area_um2,8.96166e+06
+marapi_tdi_eco,die_area_um2,9.10818e+06
+marapi_tdi_eco,excepted_endpoints,563
+marapi_tdi_eco,exceptions,10
+marapi_tdi_eco,hold_slack_ns,0.078577
+marapi_tdi_eco,max_delays_ns,120.748
+marapi_tdi_eco,period_ns,8.474
+marapi_tdi_eco,power_mw,195.644
+marapi_tdi_eco,setup_slack_ns,0.336077
+marapi_tdi_eco,synth_cells,5936
+marapi_tdi_eco,timed_endpoints,8800
+marapi_tdi_eco,wire_length_um,962053
 tdi_partition,bench_line_cycles,576
 tdi_partition,bench_output_latency_cycles,17
 tdi_partition,cell_area_um2,436153

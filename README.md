@@ -27,7 +27,10 @@ The dark-level ECO (requirement 9) is built as a database ECO on the frozen part
 the ECO'd partition gives `SIGNOFF PASS` in a whole run and in a `--release` run (runs/18),
 with setup +0.095 ns and hold +0.046 ns, and flat timing across both levels passes on the
 ECO. The top with the ECO'd partition is the frozen top with the ECO's abstract, no top cell
-changed; its whole sign-off run is recorded in runs/18.
+changed. Its whole sign-off run gives `SIGNOFF FAIL` with 29 checks passed (setup +0.336 ns,
+hold +0.079 ns, `macros` among them) and only DRC failed, on the same latch-up deck time-out
+as the frozen top (runs/18); that row, `marapi_tdi_eco:drc`, was added to `signoff/pending`
+after the run, which has not been repeated with it.
 No release is tagged. `make signoff` has not run to its end from a clean clone: its steps of
 the frozen design ran in a clean clone of fbb8265 (runs/18).
 
@@ -72,7 +75,8 @@ root, against the same limits:
 | slew, capacitance | kit limits | met at both levels | ECO sign-offs (electrical) |
 | power | (recorded) | 44.48 mW per partition at the workload (43.47 mW frozen) | ECO sign-off (power) |
 | outline, pins, pin order, macros | as frozen | as frozen ([frozen] check at both levels) | ECO sign-offs (frozen), eco/dark_level_report.tcl |
-| routing, antennas, DRC, LVS | clean | partition: clean (main decks); top: LVS clean, DRC in runs/18 | ECO sign-offs (routing, antenna, drc, lvs) |
+| routing, antennas, DRC, LVS | clean | partition: clean (main decks); top: LVS clean, main decks and five of the six extra decks 0 markers, the latch-up deck stopped at the 180-minute time-out | ECO sign-offs (routing, antenna, drc, lvs) |
+| core clock, top with the ECO partition | as frozen | setup +0.336 ns, hold +0.079 ns (fast corner), both modes; 195.64 mW. Not signed off: DRC, as the frozen top | `signoff run signoff/marapi_tdi_eco.toml --record`: SIGNOFF FAIL, 29 passed, drc failed (runs/18) |
 | scan | four chains | 648, 648, 648 and 649 flops; every chain shifts its pattern | `scripts/scan_shift.sh` on the ECO'd partition (runs/18) |
 | interface clock skew | within 100 ps at slow | 391 ps (392 ps frozen) | `scripts/interface_skew.sh` on the ECO (runs/18) |
 | change, partition | (goals of the ECO's configuration) | 1,921 cells added, 333 removed, 14 resized, 8 moved, 670 nets rerouted | eco/dark_level_report.tcl (runs/18) |
@@ -101,6 +105,8 @@ Open:
   cells (8,434) against the 10,000-cell bar above which it leaves the kit's extra rules out,
   so it runs them on a layout that holds all four partitions, and their latch-up deck runs
   flat on one core past the time-out. The tiled check stands in.
+- The ECO top's DRC item (`signoff/pending`, `marapi_tdi_eco:drc`, a `tool:` row with the
+  frozen top's reason), and the ECO top's sign-off run again with that row listed.
 - The interface skew on the ECO, 391 ps (runs/18), for the same reason as the frozen
   design's.
 - `make signoff` has not run to its end from a clean clone, and no release is tagged. Its
