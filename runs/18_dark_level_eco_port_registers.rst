@@ -108,7 +108,10 @@ deck (extra deck 4) stopped at the time-out. The obstructions of the ECO's abstr
 nearer the west edge, are thus checked against the top's wires by the main decks. The run
 gave FAIL, not OPEN, because ``signoff/pending`` had no row for this level's DRC; the row
 ``marapi_tdi_eco:drc`` was added after the run, with the frozen row's reason, and the top's
-sign-off on the ECO has not been run again with it. Mutants: 28 of 30 and 14 of 20, the
+sign-off on the ECO has not been run again with it. ``scripts/latchup_tiled.sh``, the
+same two latch-up rules of the kit's deck in 400 um tiles, run on the ECO top's GDS and on
+the ECO'd partition's (from a scratch folder whose ``build/LEVEL/6_final.gds`` names the
+ECO's GDS), found 0 markers on each: LATCHUP PASS. That script is not sign-off. Mutants: 28 of 30 and 14 of 20, the
 survivors of the frozen top plus ``row_writer.sv:122`` of the patched file, answered in the
 verification plan.
 
