@@ -170,6 +170,26 @@ The partition's figures are those of runs/10 and runs/13 to the last digit, and 
 closure ECO reports the figures of runs/10, so the frozen design is rebuilt from the
 committed files.
 
+Release run of the frozen top
+-----------------------------
+
+``signoff run signoff/marapi_tdi.toml -j 4 --release`` on this machine's frozen build
+(15:52 to 19:05):
+
+.. code-block:: text
+
+   ERROR drc  2 of 3 items passed, 11720 s
+         error run: klayout had not finished after 180 minutes; see .../drc/extra4.log
+         [open: tool: ...]
+   figures: setup_slack_ns=0.32691 power_mw=191.63 synth_cells=5936
+   SIGNOFF FAIL marapi_tdi (not signed off): 30 passed; failed: drc; not applicable:
+            frozen, rebuilt, faults
+
+A release run lets nothing stand open, so the DRC item that the frozen top's ``tool:`` row
+holds open in a working run fails here; every other check passes, with the figures of
+sign-off 8. This is the frozen top's DRC tried again, as the row asks: the command is still
+version 1.6d and its latch-up deck again stopped at the time-out.
+
 CI
 --
 

@@ -114,7 +114,8 @@ Open:
   runs recorded here its critical path, the frozen partition, the ECO, its partition's
   sign-off and its top's sign-off with the three-hour DRC, is six to seven hours. The steps of
   the frozen design ran in a clean clone of fbb8265 (runs/18).
-- The tops' release runs: the frozen top's is recorded in runs/18; the ECO top's was not run.
+- The tops' release runs: the frozen top's gives `SIGNOFF FAIL`, 30 passed, with only DRC
+  failed on the latch-up deck's time-out (runs/18); the ECO top's was not run.
 
 ## Using the repository
 
