@@ -164,9 +164,15 @@ machine shared with the ECO's runs:
    top-scan-shift      passed          SCANSHIFT PASS
    top-latchup         passed          LATCHUP PASS, 0 markers
    fourstate           passed
-   top-signoff         started 15:53
+   top-signoff         15:53 to 19:09  passed  SIGNOFF OPEN marapi_tdi: 29 passed; open: drc
+                       setup_slack_ns=0.32691 power_mw=191.63 (the figures of sign-off 8)
+   top-current         passed
+   views, flat-timing, interface-skew   started 19:09 and 19:10; not ended when this
+                       record was written, and ended by the session's stop
 
-The partition's figures are those of runs/10 and runs/13 to the last digit, and the top's
+A step's status follows its command's exit status, and ``signoff run`` ends with status 0
+on SIGNOFF OPEN, so the top's OPEN sign-off counts as a passed step; the verdict stands in
+the step's log. The partition's figures are those of runs/10 and runs/13 to the last digit, and the top's
 closure ECO reports the figures of runs/10, so the frozen design is rebuilt from the
 committed files.
 

@@ -101,7 +101,9 @@ Open:
   placement estimate. The 270 ps gap that defeated the ECO is explained (runs/13). The
   budgets hold with the measured skew (specification, section Partition port budgets).
 - The top's DRC item (`signoff/pending`, a `tool:` row). Tried again with signoff 1.6d
-  (runs/16): the extra rules ran again, and the run had no verdict after 4 h 45 min. The command counts the top's own
+  (runs/16): the extra rules ran again, and the run had no verdict after 4 h 45 min; tried
+  again in runs/18 (release run, and the ECO top's run): the latch-up deck stopped at the
+  time-out again. The command counts the top's own
   cells (8,434) against the 10,000-cell bar above which it leaves the kit's extra rules out,
   so it runs them on a layout that holds all four partitions, and their latch-up deck runs
   flat on one core past the time-out. The tiled check stands in.
@@ -113,7 +115,10 @@ Open:
   steps now run side by side under `make -j4 signoff` (runs/18); by the durations of the
   runs recorded here its critical path, the frozen partition, the ECO, its partition's
   sign-off and its top's sign-off with the three-hour DRC, is six to seven hours. The steps of
-  the frozen design ran in a clean clone of fbb8265 (runs/18).
+  the frozen design ran in a clean clone of fbb8265 (runs/18): partition SIGNOFF PASS and
+  top SIGNOFF OPEN (DRC only) with the figures of runs/13; its views, flat timing and
+  interface skew had not ended when the session stopped. A step's status follows its
+  command's exit status, and `signoff run` ends with 0 on SIGNOFF OPEN.
 - The tops' release runs: the frozen top's gives `SIGNOFF FAIL`, 30 passed, with only DRC
   failed on the latch-up deck's time-out (runs/18); the ECO top's was not run.
 
