@@ -81,18 +81,30 @@ SIGNOFF_STEPS = partition-flow partition-signoff top-flow top-signoff views flat
   partition-current top-current interface-skew top-scan-shift partition-latchup top-latchup \
   fourstate eco-source partition-dark-eco partition-dark-eco-signoff partition-dark-eco-scan-shift \
   top-dark-eco top-dark-eco-signoff eco-views eco-flat-timing eco-interface-skew
-# A step runs only if the steps that it waits for passed; the flow's own rules are not written
-# for parallel jobs, so each step's make runs one job at a time.
+# A step runs only if the steps that it waits for passed or are open; the flow's own rules are
+# not written for parallel jobs, so each step's make runs one job at a time.
+# A step's status is pass, open (its log ends in SIGNOFF OPEN: only pending rows failed, and
+# `signoff` exits 0) or fail. A step that passed or is open at the same clean commit is kept
+# when `make signoff` is started again, so a run that a stop ended goes on from the steps that
+# had not ended; `rm -rf build/signoff/steps` starts every step again.
 STEP_MAKE = $(MAKE) -j1
-run_step = mkdir -p $(STEPS); rm -f $(STEPS)/$(1).status; \
+STEP_COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -dirty)
+run_step = mkdir -p $(STEPS); \
+  if [ -n "$(STEP_COMMIT)" ] && [ -z "$(findstring -dirty,$(STEP_COMMIT))" ] && \
+     [ "$$(cat $(STEPS)/$(1).commit 2>/dev/null)" = "$(STEP_COMMIT)" ] && \
+     grep -qxE 'pass|open' $(STEPS)/$(1).status 2>/dev/null; then \
+    echo "== $(1) $$(cat $(STEPS)/$(1).status), kept from an earlier run at this commit"; exit 0; fi; \
+  rm -f $(STEPS)/$(1).status $(STEPS)/$(1).commit; \
   for need in $(patsubst step-%,%,$^); do \
-    [ "$$(cat $(STEPS)/$$need.status 2>/dev/null)" = pass ] || echo "not run: step $$need did not pass"; \
+    grep -qxE 'pass|open' $(STEPS)/$$need.status 2>/dev/null || echo "not run: step $$need did not pass"; \
   done > $(STEPS)/$(1).log; \
   if [ -s $(STEPS)/$(1).log ]; then echo fail > $(STEPS)/$(1).status; cat $(STEPS)/$(1).log; \
   else echo "== $(1) started $$(date +%H:%M)"; \
-    if $(2) > $(STEPS)/$(1).log 2>&1; then echo pass > $(STEPS)/$(1).status; \
+    if $(2) > $(STEPS)/$(1).log 2>&1; then \
+      if grep -q 'SIGNOFF OPEN' $(STEPS)/$(1).log; then echo open; else echo pass; fi > $(STEPS)/$(1).status; \
+      echo "$(STEP_COMMIT)" > $(STEPS)/$(1).commit; \
     else echo fail > $(STEPS)/$(1).status; tail -20 $(STEPS)/$(1).log; fi; fi; \
-  echo "== $(1) $$(cat $(STEPS)/$(1).status)ed $$(date +%H:%M)"
+  echo "== $(1) $$(cat $(STEPS)/$(1).status) at $$(date +%H:%M)"
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 step-partition-flow:
@@ -148,12 +160,13 @@ step-eco-interface-skew: step-partition-dark-eco-signoff step-top-dark-eco-signo
 	  SKEW_PART_SPEF=build/signoff/tdi_partition_eco/parasitics/slow_1p08V_125C.spef scripts/interface_skew.sh)
 
 signoff: $(addprefix step-,$(SIGNOFF_STEPS))
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@failed=""; open=""; for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(STEPS)/$$step.status 2>/dev/null || echo missing); \
 	  printf '%-32s %s\n' $$step $$status; \
-	  [ "$$status" = pass ] || failed="$$failed $$step"; \
+	  case $$status in pass) ;; open) open="$$open $$step" ;; *) failed="$$failed $$step" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: not signed off, open (pending rows only):$$open"; exit 0; fi; \
 	echo "signoff: every level and every own check passed"
 
 test: check-cases function lanes2 fourstate
