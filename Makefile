@@ -77,10 +77,12 @@ early: partition-place
 # three hours, beside the dark-level ECO. Each step waits for the steps whose results it
 # reads. The target fails at the end if any step failed.
 STEPS = build/signoff/steps
-SIGNOFF_STEPS = partition-flow partition-signoff top-flow top-signoff views flat-timing \
-  partition-current top-current interface-skew top-scan-shift partition-latchup top-latchup \
-  fourstate eco-source partition-dark-eco partition-dark-eco-signoff partition-dark-eco-scan-shift \
-  top-dark-eco top-dark-eco-signoff eco-views eco-flat-timing eco-interface-skew
+# Steps are listed longest path first, since make starts them in this order: the dark-level
+# ECO, its partition's sign-off and its top's sign-off are the run's critical path.
+SIGNOFF_STEPS = partition-flow eco-source partition-dark-eco partition-dark-eco-signoff top-flow \
+  top-dark-eco top-dark-eco-signoff top-signoff partition-signoff eco-views eco-flat-timing \
+  eco-interface-skew views flat-timing partition-current top-current interface-skew \
+  top-scan-shift partition-latchup top-latchup fourstate partition-dark-eco-scan-shift
 # A step runs only if the steps that it waits for passed or are open; the flow's own rules are
 # not written for parallel jobs, so each step's make runs one job at a time.
 # A step's status is pass, open (its log ends in SIGNOFF OPEN: only pending rows failed, and

@@ -132,7 +132,7 @@ only its `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` runs on every landing: case files against the model, lock, design, bench, coverage and mutants at both levels, the two-lane setting, the four-state simulation, the partition through placement with its checks and the floorplan check, the scan shift through the placed partition's chains, the latch-up check's failing case, the ECO copy's design and bench checks (`make eco-bench`), and `signoff run --early` at both levels (20 minutes on 4 cores of a loaded machine) |
-| `make -j4 signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check, the tiled latch-up check at both levels among them, and the dark-level ECO: its partition, its sign-off (run from the patched copy's root, `build/eco/src`, where the bench finds the patched case files), the top with it and that top's sign-off, their views, flat timing and interface skew. Each step is a target of its own (`step-NAME`), with its log and status in `build/signoff/steps`; it runs only when the steps it reads passed, and the target lists every step's outcome and fails if any failed. Six to seven hours with four steps side by side; each top's DRC with the kit's extra decks takes about three. It has not run to its end from a clean clone |
+| `make -j4 signoff` | every level from a clean checkout to GDS with both closure ECOs, `signoff run` at both levels, the hand-off views and every own check, the tiled latch-up check at both levels among them, and the dark-level ECO: its partition, its sign-off (run from the patched copy's root, `build/eco/src`, where the bench finds the patched case files), the top with it and that top's sign-off, their views, flat timing and interface skew. Each step is a target of its own (`step-NAME`), with its log and status in `build/signoff/steps`: `pass`, `open` (its sign-off ended in `SIGNOFF OPEN`, only pending rows failed) or `fail`. A step runs only when the steps it reads passed or are open; the target lists every step's outcome, fails if any failed, and says that the design is not signed off if any is open. A step that passed or is open at the same clean commit is kept when `make signoff` starts again, so a run that a stop ended goes on from its unfinished steps (`rm -rf build/signoff/steps` runs every step again). Six to seven hours with four steps side by side; each top's DRC with the kit's extra decks takes about three. It has not run to its end from a clean clone |
 | `make function` | lock, design, bench, coverage and mutants at both levels |
 | `make lanes2` | a bench run of the two-lane setting |
 | `make fourstate`, `make scan-shift`, `make latchup-case` | own checks with their failing cases (the last is the tiled latch-up check's) |
