@@ -411,6 +411,17 @@ the runs that decided something are in the numbered files beside this one.
      - no cell changed; 195.64 mW
      - 18
 
+   * - make signoff in a clean clone
+     - partition and top, frozen and ECO (098faa7)
+     - every step of ``make -j3 signoff`` from an empty build folder in 5 h 59 min; partition SIGNOFF PASS, ECO partition SIGNOFF PASS, both tops SIGNOFF OPEN (drc, the tool rows); interface skew fails at both (392 and 391 ps); ECO top ``--release``: SIGNOFF FAIL (drc)
+     - +0.090 / +0.095 (partitions), +0.327 / +0.336 (tops, sign-off)
+     - 0
+     - +0.019 / +0.046 (partitions), +0.079 (tops)
+     - 0
+     - 0 (main decks); LVS clean
+     - as runs/13 and runs/18
+     - 19
+
 Pictures
 --------
 
