@@ -26,10 +26,13 @@ function:
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
+# The dark_level case files, which the derivative copies to tests/cases from the locked
+# bench patch (make lanes2-cases), are not the released model's and are left out
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x floorplan_bad -x fourstate_bad.patch -x latchup_bad.py tests/cases build/cases && echo "cases match the model"
+	diff -r -x floorplan_bad -x fourstate_bad.patch -x latchup_bad.py -x 'dark_level.*' tests/cases build/cases && \
+	  echo "cases match the model"
 
 # Short run of the other resampler lane setting
 lanes2:

@@ -18,13 +18,30 @@ lanes2-partition-%: eco-source
 lanes2-top-%: eco-source
 	$(lanes2_make) top-$*
 
+# The dark_level case files at the project's root
+# The locked bench reads tests/cases/NAME.*.hex from the folder it runs in, and sign-off
+# runs it from the root. The dark_level case files are files of the locked bench patch, which
+# the ECO's source step writes into the patched copy; they are copied from there to the
+# root's tests/cases as build outputs, ignored by git and never committed. The copy is made
+# from the tracked files, so release 1.0's ECO copy never sees them.
+LANES2_CASES = $(shell sed -n 's|^+++ b/tests/cases/||p' $(PROJECT_ROOT)/eco/tests.patch)
+
+.PHONY: lanes2-cases
+lanes2-cases: eco-source
+	@test -n "$(LANES2_CASES)" || { echo "lanes2-cases: no case file in eco/tests.patch"; exit 1; }
+	@for file in $(LANES2_CASES); do \
+	  cmp -s $(ECO_SOURCE)/tests/cases/$$file $(PROJECT_ROOT)/tests/cases/$$file || \
+	    cp $(ECO_SOURCE)/tests/cases/$$file $(PROJECT_ROOT)/tests/cases/$$file || exit 1; \
+	done
+	@echo "lanes2-cases: $(words $(LANES2_CASES)) dark_level case files at tests/cases"
+
 # Function checks at both levels
 # They run from the project's root, so that the lock item judges the root's bench; the design
 # descriptions name the patched sources in the ECO's copy.
 LANES2_LEVELS = tdi_partition_lanes2 marapi_tdi_lanes2
 
 .PHONY: lanes2-function lanes2-dark-level lanes2-checks lanes2-views lanes2-floorplan-trial
-lanes2-function: eco-source
+lanes2-function: lanes2-cases
 	python3 $(PROJECT_ROOT)/scripts/eco_designs.py --lanes2 --check
 	@failed=""; \
 	for level in $(LANES2_LEVELS); do \
@@ -36,6 +53,7 @@ lanes2-function: eco-source
 	echo "lanes2-function: both levels passed"
 
 # Run dark_level at two lanes from the patched copy, whose tests/cases holds its case files
+# (a short run by hand; sign-off runs it from the root, with lanes2-cases)
 # Set the build folder, because the copy's build/ is this one and the script's default is
 # build/lanes2, the flow's folder.
 lanes2-dark-level: eco-source
@@ -75,12 +93,11 @@ lanes2-views: eco-source
 
 # Sign-off of the derivative from a clean checkout, with the steps of make signoff
 # The flow of both levels, the sign-off command at each, the views and the project's own
-# checks. The dark_level run stands in from the patched copy, since the bench cannot find its
-# case files from the root (signoff/pending).
+# checks. Both sign-off runs copy the dark_level case files to the root first (lanes2-cases).
 LANES2_STEPS = lanes2-partition-flow lanes2-partition-signoff lanes2-top-flow lanes2-top-signoff \
   lanes2-views lanes2-flat-timing lanes2-interface-skew lanes2-partition-current lanes2-top-current \
   lanes2-partition-scan-shift lanes2-top-scan-shift lanes2-partition-latchup lanes2-top-latchup \
-  lanes2-checks lanes2-dark-level lanes2-release-unchanged
+  lanes2-checks lanes2-release-unchanged
 LANES2_SPEF = parasitics/slow_1p08V_125C.spef
 
 .PHONY: $(addprefix step-,$(LANES2_STEPS)) signoff-lanes2
@@ -89,11 +106,11 @@ step-lanes2-partition-flow:
 step-lanes2-checks: step-lanes2-partition-flow
 	@$(call run_step,lanes2-checks,$(STEP_MAKE) lanes2-checks)
 step-lanes2-partition-signoff: step-lanes2-partition-flow
-	@$(call run_step,lanes2-partition-signoff,$(SIGNOFF) run signoff/tdi_partition_lanes2.toml -j $(JOBS))
+	@$(call run_step,lanes2-partition-signoff,{ $(STEP_MAKE) lanes2-cases && $(SIGNOFF) run signoff/tdi_partition_lanes2.toml -j $(JOBS); })
 step-lanes2-top-flow: step-lanes2-partition-flow
 	@$(call run_step,lanes2-top-flow,$(STEP_MAKE) lanes2-top-eco)
 step-lanes2-top-signoff: step-lanes2-top-flow step-lanes2-partition-signoff
-	@$(call run_step,lanes2-top-signoff,$(SIGNOFF) run signoff/marapi_tdi_lanes2.toml -j $(JOBS))
+	@$(call run_step,lanes2-top-signoff,{ $(STEP_MAKE) lanes2-cases && $(SIGNOFF) run signoff/marapi_tdi_lanes2.toml -j $(JOBS); })
 step-lanes2-views: step-lanes2-partition-signoff step-lanes2-top-signoff
 	@$(call run_step,lanes2-views,$(STEP_MAKE) lanes2-views)
 step-lanes2-flat-timing: step-lanes2-partition-signoff step-lanes2-top-signoff
@@ -124,8 +141,6 @@ step-lanes2-partition-latchup: step-lanes2-partition-flow
 step-lanes2-top-latchup: step-lanes2-top-flow
 	@$(call run_step,lanes2-top-latchup,env LATCHUP_GDS=build/lanes2/marapi_tdi/6_final.gds \
 	  BUILD_DIR=build/latchup_lanes2 scripts/latchup_tiled.sh marapi_tdi)
-step-lanes2-dark-level:
-	@$(call run_step,lanes2-dark-level,$(STEP_MAKE) lanes2-dark-level)
 step-lanes2-release-unchanged:
 	@$(call run_step,lanes2-release-unchanged,$(STEP_MAKE) release-unchanged)
 
@@ -149,18 +164,17 @@ lanes2-latency-case:
 	  echo "liberty_set_latency: the bad case fails on its cut report, as it must"; \
 	else cat build/latency_bad.log; echo "liberty_set_latency: the bad case failed for another reason"; exit 1; fi
 
-# Checks of the derivative for CI: lock, design and bench at both levels, the dark_level
-# run from the patched copy, the partition through placement with its checks, and the early
+# Checks of the derivative for CI: lock, design and bench at both levels, dark_level among
+# the runs, the partition through placement with its checks, and the early
 # sign-off at both levels, the top on views from the partition's placement
 .PHONY: lanes2-ci
-lanes2-ci: eco-source lanes2-latency-case
+lanes2-ci: lanes2-cases lanes2-latency-case
 	python3 $(PROJECT_ROOT)/scripts/eco_designs.py --lanes2 --check
 	@for level in $(LANES2_LEVELS); do \
 	  echo "== two-lane bench of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench \
 	    --out build/signoff/$$level.bench || exit 1; \
 	done
-	$(MAKE) --no-print-directory lanes2-dark-level
 	$(lanes2_make) partition-checks
 	$(lanes2_make) top-synth PARTITION_VIEW_SOURCE=3_place
 	$(SIGNOFF) run signoff/tdi_partition_lanes2.toml -j $(JOBS) --early $(LANES2_BUILD)/tdi_partition/3_place.odb \

@@ -78,3 +78,10 @@ max = 576
 [[goal]]
 figure = "bench_output_latency_cycles"
 max = 20
+
+# Outline fixed before placement: 4,590.72 x 1,867.32 um (2.46:1), four partitions in a row
+# with 40.32 um channels above the top logic strip.
+[[goal]]
+figure = "die_area_um2"
+min = 8572342
+max = 8572345

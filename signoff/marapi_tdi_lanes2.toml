@@ -81,10 +81,3 @@ reason = "bits 27 to 16 of a metrology word are unused in every packet format (h
 # above 10,000 cells a release leaves them out, so the working runs do too.
 [decks]
 extra_rules = false
-
-# Outline fixed before placement: 4,590.72 x 1,867.32 um, four partitions in a row with
-# 40.32 um channels above the top logic strip
-[[goal]]
-figure = "die_area_um2"
-min = 8572342
-max = 8572345

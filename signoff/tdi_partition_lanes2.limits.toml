@@ -27,3 +27,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed before placement: 1,100.16 x 1,596.42 um, from the two-lane synthesis and
+# the growth to placement measured on the released partition, for 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 1756316
+max = 1756319

@@ -75,10 +75,3 @@ reason = "the widest partition register, DARK_OFFSET, is twelve bits wide; the u
 
 [decks]
 extra_rules = false
-
-# Outline fixed before placement: 1,100.16 x 1,596.42 um, derived from the two-lane
-# synthesis and release 1.0's growth to placement for 53% utilization
-[[goal]]
-figure = "die_area_um2"
-min = 1756316
-max = 1756319
