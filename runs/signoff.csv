@@ -57,3 +57,17 @@ tdi_partition_eco,setup_slack_ns,0.095373
 tdi_partition_eco,synth_cells,26148
 tdi_partition_eco,timed_endpoints,16160
 tdi_partition_eco,wire_length_um,1.83857e+06
+tdi_partition_lanes2,bench_line_cycles,576
+tdi_partition_lanes2,bench_output_latency_cycles,16
+tdi_partition_lanes2,cell_area_um2,359068
+tdi_partition_lanes2,core_area_um2,1.69828e+06
+tdi_partition_lanes2,die_area_um2,1.75632e+06
+tdi_partition_lanes2,excepted_endpoints,0
+tdi_partition_lanes2,exceptions,4
+tdi_partition_lanes2,hold_slack_ns,0.05552
+tdi_partition_lanes2,period_ns,8.474
+tdi_partition_lanes2,power_mw,40.0923
+tdi_partition_lanes2,setup_slack_ns,0.07796
+tdi_partition_lanes2,synth_cells,20455
+tdi_partition_lanes2,timed_endpoints,14162
+tdi_partition_lanes2,wire_length_um,1.15836e+06

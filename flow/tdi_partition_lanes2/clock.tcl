@@ -84,8 +84,10 @@ proc trim_to {block pin_name registers target} {
 # The top's interface registers are matched to this branch, so its spread adds to the
 # interface skew. Each group of registers on one leaf gets a delay cell. The cell that
 # drives the registers is a buffer, because a delay cell driving seven registers gave them
-# 183 ps of clock slew at the typical corner, over the 150 ps limit.
+# 183 ps of clock slew at the typical corner, over the 150 ps limit. Pins early by 20 ps
+# or more get a cell (the default of 40 left the branch spread over 91 ps).
 set ::env(BALANCE_LADDER) {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set ::env(BALANCE_MIN_PS) 20
 set latest_port [latest [arrivals $port_registers]]
 set targets [lmap iterm $port_registers {list $iterm $latest_port}]
 balance_clock_pins $block $targets balance_clock_
@@ -93,25 +95,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_branches "port registers balanced" $core_registers $port_registers $gates
 
-# Bring the port branch to the mean arrival of the other registers, gated ones too
-# The port budgets count from the mean arrival, and the top's interface registers are
-# matched to the port branch.
-set other_registers $core_registers
-foreach gate $gates {
-  set other_registers [concat $other_registers [branch_registers [[$gate findITerm GCLK] getNet]]]
-}
-set target [mean [arrivals $other_registers]]
-puts [format "clock_tree: mean arrival of the %d other registers %.0f ps" [llength $other_registers] $target]
-delay_to $block $branch_input $port_registers mean $target
-detailed_placement
-estimate_parasitics -placement
-report_branches "branches set" $core_registers $port_registers $gates
-
-# Correct the cells on their legal places
+# Correct the cells on their legal places, before the branch is moved
 # Cells added at one spot move apart in legalization, and their new wires make them
 # later than chosen. Two more balancing passes follow, each legalized, and a last one
-# that only resizes, as in the released clock entry. Delay cells in front of the branch
-# that now overshoot are made finer or taken out.
+# that only resizes, as in the released clock entry.
 foreach resize_only {0 0 1} {
   set ::env(BALANCE_RESIZE_ONLY) $resize_only
   balance_clock_pins $block $targets balance_clock_
@@ -119,10 +106,36 @@ foreach resize_only {0 0 1} {
   detailed_placement
   estimate_parasitics -placement
 }
+report_branches "port leaves corrected" $core_registers $port_registers $gates
+
+# Bring the port branch to the mean arrival of the other registers, gated ones too
+# The port budgets count from the mean arrival, and the top's interface registers are
+# matched to the port branch's own mean. delay_to stops within 60 ps below its target, so
+# it is given the target plus 30 ps; delay cells that then overshoot by more than 40 ps
+# are made finer or taken out.
+set other_registers $core_registers
+foreach gate $gates {
+  set other_registers [concat $other_registers [branch_registers [[$gate findITerm GCLK] getNet]]]
+}
+set target [mean [arrivals $other_registers]]
+puts [format "clock_tree: mean arrival of the %d other registers %.0f ps" [llength $other_registers] $target]
+set mean_before [mean [arrivals $port_registers]]
+delay_to $block $branch_input $port_registers mean [expr {$target + 30.0}]
+detailed_placement
+estimate_parasitics -placement
 trim_to $block $branch_input $port_registers $target
 detailed_placement
 estimate_parasitics -placement
-report_branches "branches corrected" $core_registers $port_registers $gates
+
+# Resize the leaf cells once more against the targets moved with the branch
+set shift [expr {[mean [arrivals $port_registers]] - $mean_before}]
+set targets [lmap iterm $port_registers {list $iterm [expr {$latest_port + $shift}]}]
+set ::env(BALANCE_RESIZE_ONLY) 1
+balance_clock_pins $block $targets balance_clock_
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_branches "branches set" $core_registers $port_registers $gates
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
