@@ -330,11 +330,14 @@ product setting of three lanes.
      - The derivative is signed off from the project's root. Its design descriptions name
        the patched sources in a build copy, so the bench at the root stays equal to the
        locked one and the lock item is judged. The locked bench reads its case files from
-       ``tests/cases`` under the folder it runs in, so the dark_level run finds no case
-       files from the root. That run stays open in ``signoff/pending`` with the bench
-       change that would serve, and runs from the patched copy's root instead
-       (``make lanes2-dark-level``).
-     - the lock item of both derivative sign-offs
+       ``tests/cases`` under the folder it runs in. The dark_level case files are files of
+       the locked bench patch, which the ECO's source step writes into the patched copy;
+       ``make lanes2-cases`` copies them from there to the root's ``tests/cases`` before
+       the derivative's function checks and sign-off, as build outputs that git ignores.
+       Without them the dark_level run fails ("$readmem file not found"), with them it
+       passes (runs/23).
+     - the lock item and the bench, coverage, mutants and gate-level items of both
+       derivative sign-offs
    * - D3
      - The floorplan check's utilization counts cells and macros over the core, and in
        release 1.0 it rose from 50.2% at synthesis to 53.4% at placement. An outline sized

@@ -1551,11 +1551,14 @@ it skips a net that holds a buffer placed by a timing step, the branch buffers a
 as netlist cells.
 
 After the tree (``flow/tdi_partition_lanes2/clock.tcl``) the port registers are brought to
-the branch's latest arrival, one delay cell per leaf group, and delay cells in front of the
-branch buffer then bring the branch's mean to the mean arrival of all other registers, not
-to their latest (rule D1). Two more passes after legalization and a pass that only resizes
-correct the cells on their legal places. The clock gates stay leaves of the core branch,
-so that each enable is checked against the clock of the registers that compute it.
+the branch's latest arrival, one cell per leaf group for groups early by 20 ps or more.
+The cell that drives the registers is a buffer, since a delay cell driving seven registers
+gave them 183 ps of clock slew. Two more passes after legalization and a pass that only
+resizes correct the cells on their legal places. Delay cells in front of the branch buffer
+then bring the branch's mean to the mean arrival of all other registers, not to their
+latest (rule D1), and a last pass resizes the leaf cells against targets moved by the
+same amount. The clock gates stay leaves of the core branch, so that each enable is
+checked against the clock of the registers that compute it.
 
 The partition is timed alone, and its views are written, with the 50 ps slew that the top's
 distribution gives at the pin and no driving cell, so that the top does not count a driver
@@ -1564,8 +1567,12 @@ twice (the 270 ps gap of release 1.0).
 The top distributes ``clk`` to the four partition pins through the released H-tree of
 sg13g2_buf_16, four buffers and three matched wires to each pin, with no delay chains. Its
 own registers hang on a tap at the root. After the tree, delay cells in front of the tap and
-per-register balancing bring the top's interface registers to the partition pins' arrival
-plus the port branch's latency, which every port now shares.
+per-register balancing bring each of the top's interface registers to the partition pins'
+arrival plus the partition's latency at the ports that the register talks to, as the
+partition's views state it port by port. The balancing cells that drive registers are
+buffers. The top's closure ECO balances the same registers again on the routed extraction,
+with the four partition pins brought to one arrival, and then repairs hold at both
+corners.
 
 The port budgets count from the mean arrival. With the top's registers on the partition's
 mean, ``rst_n`` reaches the partitions about 1 ns after the 3.8 ns that the top pin's budget

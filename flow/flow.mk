@@ -250,7 +250,7 @@ $(TOP_BUILD)/hash/cts: flow-force
 $(TOP_BUILD)/hash/route: flow-force
 	@$(call hash_inputs,$@,$(TOP_ROUTE_INPUTS) $(call flow_extra,$(TOP_FLOW),marapi_tdi,route*.tcl antenna*.tcl))
 $(TOP_BUILD)/hash/eco: flow-force
-	@$(call hash_inputs,$@,$(TOP_ECO_SCRIPTS))
+	@$(call hash_inputs,$@,$(TOP_ECO_SCRIPTS) $(TOP_ECO_LAST))
 
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/hash/synth
 	@echo "flow: marapi_tdi synthesis"
@@ -302,6 +302,14 @@ top_eco_round = $(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
   { tail -20 $(TOP_BUILD)/eco_$(5).log; exit 1; }; \
   grep '^eco: ' $(TOP_BUILD)/eco_$(5).log
 
+# A derivative's last closure round on the ECO's own extraction, where its settings folder
+# holds one (eco_last.tcl)
+TOP_ECO_LAST = $(if $(filter-out marapi_tdi,$(TOP_FLOW)),$(wildcard $(PROJECT_ROOT)/flow/$(TOP_FLOW)/eco_last.tcl))
+top_eco_last = $(if $(TOP_ECO_LAST),$(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
+  RUN_SCRIPT=$(TOP_ECO_LAST) RUN_LOG_NAME_STEM=5_5_eco_last BLOCK_DIR=$(PROJECT_ROOT)/flow/tdi_partition \
+  > $(TOP_BUILD)/eco_last.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_last.log; exit 1; }; \
+  grep '^eco: ' $(TOP_BUILD)/eco_last.log && $(call top_eco_extract,5_route.odb,last))
+
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/hash/eco
 	@echo "flow: marapi_tdi closure ECO"
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -311,6 +319,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/hash/eco
 	$(call top_eco_extract,5_3_eco_route.odb,route)
 	$(call top_eco_round,5_3_eco_route.odb,route,5_route.odb,1,2)
 	$(call top_eco_extract,5_route.odb,eco)
+	$(top_eco_last)
 	$(call eco_finish,$(TOP_BUILD),marapi_tdi,$(TOP_RESULTS),$(TOP_ECO_RESULTS))
 	@touch $@
 

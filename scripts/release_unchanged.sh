@@ -126,16 +126,18 @@ for side in reference work; do
   fi
   list=$(for hash in $hashes; do echo "$here/build/$hash"; done | grep -v /eco/flow/tdi_partition/hash/synth)
   copy_hash() {
-    (cd build/eco/src && env -u PROJECT_ROOT -u TDI_PARTITION_RTL -u TDI_TOP_RTL make "$@" \
+    (cd build/eco/src && env -u PROJECT_ROOT -u TDI_PARTITION_RTL -u TDI_TOP_RTL make --no-print-directory "$@" \
       FLOW_BUILD="$here/build/eco/flow" "$here/build/eco/flow/tdi_partition/hash/synth")
   }
 
   # Never let a hash target start a stage
-  if { make -n FLOW_BUILD="$here/build" PARTITION_VIEWS_READY=1 $list; copy_hash -n; } 2>&1 |
-      grep -v sha256sum | grep -q .; then
+  { make -n --no-print-directory FLOW_BUILD="$here/build" PARTITION_VIEWS_READY=1 $list; copy_hash -n; } 2>&1 |
+    grep -v sha256sum > "$build/compare/$side.hash_dry.log"
+  if grep -q . "$build/compare/$side.hash_dry.log"; then
+    head -5 "$build/compare/$side.hash_dry.log" | cut -c1-200
     stop "the hash targets of $side would run more than hashes"
   fi
-  { make -s FLOW_BUILD="$here/build" PARTITION_VIEWS_READY=1 $list && copy_hash -s; } > "$build/compare/$side.hash.log" 2>&1 ||
+  { make -s --no-print-directory FLOW_BUILD="$here/build" PARTITION_VIEWS_READY=1 $list && copy_hash -s; } > "$build/compare/$side.hash.log" 2>&1 ||
     { cat "$build/compare/$side.hash.log"; stop "hash targets failed in $side"; }
   if grep -q . "$build/compare/$side.hash.log"; then
     cat "$build/compare/$side.hash.log"
@@ -209,6 +211,10 @@ def normal(path, text):
         text = "".join(line for line in text.splitlines(True)
                        if ":" not in line.split(" ")[0] or line.split(":")[0] in released
                        or "*" in line.split(":")[0])
+    # So are the run table's rows of such levels
+    if path == "runs/signoff.csv":
+        text = "".join(line for line in text.splitlines(True)
+                       if line.startswith("name,") or line.split(",")[0] in released)
     return text
 
 def named(text):

@@ -1,5 +1,31 @@
 # marapi_tdi_lanes2 after the clock tree
 
+# Buffer each data input port that meets logic directly
+# The top's own scan chains are stitched to scan_in[16] to scan_in[19] after the port
+# buffers are placed. The released top got a hold cell at the head of each chain, but here
+# hold repair left scan_in[16] on its first flip-flop's SCD pin, and sign-off wants a
+# buffer at every port.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set direct {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} continue
+    lappend direct [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $direct] == 0} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} { error "clock_gate: no pin shape for [$bterm getName]" }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $direct \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  puts "clock_gate: buffer at [$bterm getName] for [llength $direct] pins"
+}
+
 source $::env(BLOCK_DIR)/clock.tcl
 
 # Stop unless setup and the reset's recovery into every partition are met
