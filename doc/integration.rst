@@ -338,6 +338,33 @@ clock tree to the ``clk`` pin against that insertion delay, not against the pin.
 interface clock skew inside the block is 392 ps against the 100 ps target and stands open
 in ``signoff/pending``. The ``met_clk`` tree is local to the east end.
 
+Release 1.1
+-----------
+
+``make lanes2-views`` writes the two-lane derivative's views, 48 files with the manifest,
+to ``build/views/lanes2`` (runs/23). There the top's timing views state the latency of
+``clk`` with the partitions' trees counted in, as ``make views`` reports it for release
+1.0 (derated), so the top's ``clk`` figures can be used as they stand:
+
+.. list-table:: Latency of ``clk`` at the derivative's registers, partitions included, in ns
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - latest
+   * - slow
+     - 1.77 (in ``u_partition_2``, its ``clk`` pin at 0.98)
+     - 3.17 (in ``u_partition_1``, its ``clk`` pin at 1.11)
+   * - typical
+     - 1.21 (in ``u_partition_0``, its ``clk`` pin at 0.65)
+     - 2.18 (in ``u_partition_1``, its ``clk`` pin at 0.74)
+   * - fast
+     - 0.89 (in ``u_partition_0``, its ``clk`` pin at 0.47)
+     - 1.63 (in ``u_partition_1``, its ``clk`` pin at 0.54)
+
+The partition view states 0.794 to 2.068 ns at the slow corner for its own tree. The
+derivative's interface clock skew is 219 ps against the 100 ps target (runs/23).
+
 Supplies
 ========
 

@@ -37,6 +37,13 @@ Commands
      - Lock, design, bench, coverage and mutants at both levels.
    * - ``make lanes2``
      - A bench run of the two-lane setting.
+   * - ``make lanes2-cases``
+     - Copies the dark_level case files of the locked bench patch from the ECO's patched
+       copy to ``tests/cases``, where the derivative's function checks and sign-off read
+       them from the root. Git ignores them. ``make lanes2-function``, ``make lanes2-ci``
+       and the sign-off steps of ``make signoff-lanes2`` make it first.
+   * - ``make lanes2-views``, ``make lanes2-pictures``
+     - The derivative's hand-off views (``build/views/lanes2``) and layout pictures.
    * - ``make fourstate``, ``make scan-shift``, ``make latchup-case``
      - Own checks with their failing cases (the last is the tiled latch-up check's).
    * - ``make partition-balance-trial``

@@ -82,6 +82,11 @@ lanes2-floorplan-trial: lanes2-partition-place
 	$(call lanes2_compare,east,$(LANES2_BUILD))
 	$(call lanes2_compare,middle,$(LANES2_TRIAL_BUILD))
 
+# Layout pictures of the derivative's final databases (build/lanes2/pictures)
+.PHONY: lanes2-pictures
+lanes2-pictures:
+	$(lanes2_make) pictures
+
 # Hand-off views of the derivative, from both closure ECOs' databases and its sign-off runs
 LANES2_PARTITION_ECO = $(LANES2_BUILD)/tdi_partition/results/ihp-sg13g2/tdi_partition/eco
 LANES2_TOP_ECO = $(LANES2_BUILD)/marapi_tdi/results/ihp-sg13g2/marapi_tdi/eco
