@@ -286,6 +286,14 @@ Other lane setting
 and runs the workload. It passes, with ``output_latency_cycles`` 16 and ``line_cycles``
 576.
 
+The two-lane derivative of release 1.1 is verified with the dark-level ECO's testbench at
+two lanes: the eleven frozen runs and dark_level, from the project's root, after ``make
+lanes2-cases`` has put dark_level's case files in ``tests/cases``. Both of its levels pass
+the bench, gate-level, coverage and mutant checks of their sign-off runs (runs/23):
+partition 98.0% of lines and 94.5% of branches, 29 of 30 and 18 of 20 mutants caught; top
+98.6% and 96.2%, 29 of 30 and 17 of 20. The marapi-tdi Release Notes give each survivor
+and why the locked bench cannot catch it.
+
 Four-state simulation
 =====================
 
