@@ -286,3 +286,107 @@ The following stays open.
 - The tops' release runs. Each gives ``SIGNOFF FAIL``, 30 passed, with only DRC failed on
   the latch-up deck's time-out, which a release run does not let stand open (frozen top
   runs/18, ECO top runs/19).
+
+Release 1.1
+===========
+
+Release 1.1 is the two-lane derivative, ``tdi_partition_lanes2`` placed four times in
+``marapi_tdi_lanes2``, built from the frozen RTL with the dark-level change and two
+resampler lanes (Specification, section Two-lane derivative). It has no release commit
+yet: its release run, ``make signoff-lanes2`` from a clean checkout where the lock is
+found, has not been made. The figures below come from the build and runs recorded in
+runs/23.
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict (runs/23)
+   * - ``tdi_partition_lanes2``
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``marapi_tdi_lanes2``
+     - ``SIGNOFF FAIL``, 29 passed, failed: drc, on the latch-up deck's time-out.
+       ``marapi_tdi_lanes2:drc`` now stands in ``signoff/pending`` as a ``tool:`` row with
+       release 1.0's cause, quoted from this run's log; no run has been made with it
+
+Flat timing passes in both modes at both corners, with one set of port budgets for all
+four instances: setup +0.078 ns, hold +0.056 ns, and ``rst_n`` recovery into the four
+instances +0.447, +0.698, +0.513 and +0.478 ns at the slow corner. The views build
+(``make lanes2-views``). Current density, scan shift and the tiled latch-up check pass at both levels.
+
+Against release 1.0 with its dark-level ECO
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 with the ECO
+     - release 1.1
+     - saved
+   * - partition cells at synthesis
+     - 26,148
+     - 20,455
+     - 5,693 (21.8%)
+   * - partition area
+     - 1,150.08 x 1,630.44 um
+     - 1,100.16 x 1,596.42 um
+     - 6.3%
+   * - die area
+     - 4,790.40 x 1,901.34 um
+     - 4,590.72 x 1,867.32 um
+     - 5.9%
+   * - power per partition at the workload
+     - 44.475 mW
+     - 40.09 mW
+     - 4.38 mW (9.9%)
+   * - power of the block at the workload
+     - 195.64 mW
+     - 178.87 mW
+     - 16.77 mW (8.6%)
+
+Mutant survivors
+----------------
+
+The mutant checks of both levels pass, with three survivors in the partition and four at
+the top that the locked bench cannot catch. They cannot stand as pending rows, since the
+sign-off command fails a pending row under which nothing fails.
+
+- Partition, 17: ``tap_fetch.sv:153``, bit 4 of the constant 0 inverted. It needs a pass
+  that starts at a shift of -16 columns, and the phase generator saturates every shift at
+  14.
+- Partition, 100: ``reset_sync.sv:14``, stage1 stuck at 1. It releases the partition's core
+  reset one edge early, while every partition input is still idle behind the top's own
+  synchronizer.
+- Partition, 104: ``phase_generator.sv:156``, ``state == BUILD_COPY`` stuck at 1. It changes
+  the copy only after a line start that cuts the line, and the rows built from it then
+  belong to the priming line, whose sums are never kept.
+- Top, 19: ``sram_acc_bank.sv:16``, port B clock of partition 2's accumulator bank 1
+  inverted. In a zero-delay simulation it shows only when port B of that bank reads
+  different words in consecutive cycles, which no run makes; otherwise only in timed
+  simulation or static timing.
+- Top, 106: ``tap_fetch.sv:149``, ``!reader_active`` stuck at 1 in ``reader_start``. It is
+  covered by ``!phase_active``, because the phase reader, 16 columns ahead of the lanes,
+  ends its pass after the couple reader, 32 columns ahead.
+- Top, 109: ``row_writer.sv:122``, ``hold_b`` loaded in every cycle. It changes nothing seen
+  at the top, because the lane distributor holds its pixels between beats and a row's dark
+  offset is fixed for the line.
+- Top, 113: ``tap_fetch.sv:162``, ``select_last`` stuck at 0 in ``reader_abort``. It removes
+  the abort of a pass, which two lanes never use, because the last group of a pass needs
+  every couple up to the pass's end couple.
+
+Open
+----
+
+- The interface clock skew, 219 ps against 100 ps after the routed balancing pass, a
+  listed miss (``signoff/pending``, runs/23). The routed pass only resizes the cells that
+  the clock step placed, and could not move the partition clock pins the 175 ps to their
+  common arrival.
+- The top's DRC item, a ``tool:`` row (``marapi_tdi_lanes2:drc``): the sign-off command
+  counts the top's own 8,860 cells against its 10,000-cell bar, runs the kit's extra rules
+  on the whole layout, and their latch-up deck stops at the time-out. Every other deck
+  ended with 0 markers, and the tiled check finds none at either level.
+- The release run, ``make signoff-lanes2`` from a clean checkout, and the release commit.

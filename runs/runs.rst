@@ -421,6 +421,36 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks); LVS clean
      - as runs/13 and runs/18
      - 19
+   * - two-lane partition, closure and sign-off
+     - partition (3464563)
+     - tree, route, closure ECO with its last round; ``signoff run --record``: SIGNOFF PASS, 29 passed
+     - +0.078 (sign-off)
+     - 0
+     - +0.056
+     - 0
+     - 0; LVS clean
+     - 24,120 cells final, 55.7%; 40.09 mW
+     - 23
+   * - two-lane top, closure and sign-off
+     - top (e7589ef)
+     - tree, route, closure ECO with the routed interface balancing and its last round; ``signoff run --record``: SIGNOFF FAIL, 29 passed, drc failed on the latch-up deck's time-out (release 1.0's tool row, now listed for this level)
+     - +0.701 (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0 (main decks, 5 of 6 extra decks); LVS clean
+     - 8,856 cells final; 178.87 mW
+     - 23
+   * - two-lane flat timing
+     - both levels (e7589ef)
+     - ``scripts/flat_timing.sh`` on both sign-off runs: FLAT PASS
+     - +0.078
+     - 0
+     - +0.056
+     - n/a
+     - n/a
+     - n/a
+     - 23
 
 Pictures
 --------
@@ -433,3 +463,7 @@ them from the final databases of both levels with ``scripts/picture_shapes.tcl``
 ``make pictures PICTURES=build/pictures_eco`` and both variables set to the ECO's final
 databases. The offset registers and the new cones sit in the east part of the channel
 between the two row-buffer banks.
+
+``tdi_partition_lanes2.png`` and ``marapi_tdi_lanes2.png`` are the two-lane derivative's
+routed partition and top of runs/23, drawn with ``make lanes2-pictures`` (into
+``build/lanes2/pictures``).

@@ -29,6 +29,21 @@ marapi_tdi_eco,setup_slack_ns,0.336077
 marapi_tdi_eco,synth_cells,5936
 marapi_tdi_eco,timed_endpoints,8800
 marapi_tdi_eco,wire_length_um,962053
+marapi_tdi_lanes2,bench_line_cycles,576
+marapi_tdi_lanes2,bench_output_latency_cycles,16
+marapi_tdi_lanes2,cell_area_um2,167901
+marapi_tdi_lanes2,core_area_um2,8.43104e+06
+marapi_tdi_lanes2,die_area_um2,8.57234e+06
+marapi_tdi_lanes2,excepted_endpoints,563
+marapi_tdi_lanes2,exceptions,10
+marapi_tdi_lanes2,hold_slack_ns,0.045304
+marapi_tdi_lanes2,max_delays_ns,120.748
+marapi_tdi_lanes2,period_ns,8.474
+marapi_tdi_lanes2,power_mw,178.869
+marapi_tdi_lanes2,setup_slack_ns,0.700919
+marapi_tdi_lanes2,synth_cells,5936
+marapi_tdi_lanes2,timed_endpoints,8800
+marapi_tdi_lanes2,wire_length_um,933186
 tdi_partition,bench_line_cycles,576
 tdi_partition,bench_output_latency_cycles,17
 tdi_partition,cell_area_um2,436153

@@ -22,23 +22,23 @@ release 1.1 is filled in from its own runs.
 
 | target | specification | release 1.0 (098faa7) | run | release 1.1, two lanes |
 |---|---|---|---|---|
-| core clock, partition | 8.474 ns, 5% OCV, slow, typical and fast | setup +0.090 ns, hold +0.019 ns (fast), both modes | partition sign-offs 6 and 7, release run (runs/13) | setup +0.052 ns, hold -0.011 ns at one endpoint (fast): not met (runs/22) |
-| core clock, top | same | setup +0.327 ns (`rst_n` into the partitions), hold +0.079 ns (fast), both modes | top sign-off 8 (runs/13) | pending |
-| flat timing | one set of budgets for all four instances | setup +0.090 ns, hold +0.026 ns, through every instance's pins at least +0.237 ns and +0.105 ns | `scripts/flat_timing.sh` (runs/13) | pending |
-| line period | at most 576 cycles at full drift | 576 cycles | bench workload run | 576 cycles (runs/22) |
-| output latency | at most 20 cycles | 17 cycles, 19 with lines back to back | bench workload and back_to_back runs | 16 cycles (runs/22) |
-| partition cells | at most 32,000 | 25,687 at synthesis, 30,610 final | partition sign-off 7 (size), runs/11 | 20,455 at synthesis, with the dark-level change (26,148 with the ECO in release 1.0) (runs/22) |
-| top cells | at most 28,000 | 5,936 at synthesis, 8,430 final | top synthesis (flow), runs/11 | 5,936 at synthesis (flow) |
-| block cells | about 78,000 planned | 130,870 final | runs/11 | pending |
-| outline | about 2.5:1, long side south | die 4,790.40 x 1,901.34 um (2.52:1), partition 1,150.08 x 1,630.44 um | floorplan, sign-offs 7 and 8 (goals) | die 4,590.72 x 1,867.32 um (2.46:1), partition 1,100.16 x 1,596.42 um, 53.1% at placement (runs/20) |
-| channels | at most 50 um | 40.32 um | floorplan | pending |
-| static IR drop | 2.0% partition, 1.0% top | 0.107%, 0.047% | sign-offs 7 and 8 (ir) | pending |
-| DC current density | kit limits | worst Metal1 at 0.27 (partition) and 0.166 (top) of its limit | `scripts/current_density.sh` (runs/06, runs/07) | pending |
-| routing | Metal1 to Metal5 in the partition, up to TopMetal1 at the top | 0 router markers, 0 antenna violations | sign-offs 7 and 8 | pending |
-| DRC, LVS | clean, no waiver | partition clean, top LVS clean with the latch-up deck stopped at its time-out, 0 markers in tiles | sign-offs 7 and 8 (runs/13), `scripts/latchup_tiled.sh` (runs/08) | pending |
-| interface clock skew | within 100 ps at slow | 392 ps | `scripts/interface_skew.sh` (runs/13) | pending |
-| clock insertion delay, slow | (recorded) | 3.35 to 4.31 ns at the block's registers | `make views` (runs/12) | pending |
-| power at the workload | (recorded) | 43.47 mW per partition, top 191.6 mW | partition sign-off 7, top sign-off 6 (runs/09) | 40.1 mW per partition (44.475 mW with the ECO in release 1.0) (runs/22) |
+| core clock, partition | 8.474 ns, 5% OCV, slow, typical and fast | setup +0.090 ns, hold +0.019 ns (fast), both modes | partition sign-offs 6 and 7, release run (runs/13) | setup +0.078 ns, hold +0.056 ns (fast), both modes (partition sign-off, runs/23) |
+| core clock, top | same | setup +0.327 ns (`rst_n` into the partitions), hold +0.079 ns (fast), both modes | top sign-off 8 (runs/13) | setup +0.701 ns, hold +0.045 ns (fast), both modes (top sign-off, runs/23) |
+| flat timing | one set of budgets for all four instances | setup +0.090 ns, hold +0.026 ns, through every instance's pins at least +0.237 ns and +0.105 ns | `scripts/flat_timing.sh` (runs/13) | setup +0.078 ns, hold +0.056 ns, through every instance's pins at least +0.447 ns (`rst_n` recovery, slow) and +0.217 ns (runs/23) |
+| line period | at most 576 cycles at full drift | 576 cycles | bench workload run | 576 cycles (partition sign-off, runs/23) |
+| output latency | at most 20 cycles | 17 cycles, 19 with lines back to back | bench workload and back_to_back runs | 16 cycles (partition sign-off, runs/23) |
+| partition cells | at most 32,000 | 25,687 at synthesis, 30,610 final | partition sign-off 7 (size), runs/11 | 20,455 at synthesis, 24,120 final, against 26,148 at synthesis with the ECO in release 1.0: 5,693 fewer (21.8%) (partition sign-off, runs/23) |
+| top cells | at most 28,000 | 5,936 at synthesis, 8,430 final | top synthesis (flow), runs/11 | 5,936 at synthesis, 8,856 final (top sign-off, runs/23) |
+| block cells | about 78,000 planned | 130,870 final | runs/11 | 105,336 final (runs/23) |
+| outline | about 2.5:1, long side south | die 4,790.40 x 1,901.34 um (2.52:1), partition 1,150.08 x 1,630.44 um | floorplan, sign-offs 7 and 8 (goals) | die 4,590.72 x 1,867.32 um (2.46:1), 5.9% less area than release 1.0; partition 1,100.16 x 1,596.42 um, 6.3% less, 53.2% at placement (runs/20, runs/23) |
+| channels | at most 50 um | 40.32 um | floorplan | 40.32 um (floorplan) |
+| static IR drop | 2.0% partition, 1.0% top | 0.107%, 0.047% | sign-offs 7 and 8 (ir) | 0.138%, 0.048% (sign-offs, runs/23) |
+| DC current density | kit limits | worst Metal1 at 0.27 (partition) and 0.166 (top) of its limit | `scripts/current_density.sh` (runs/06, runs/07) | worst Metal1 at 0.334 (partition) and 0.161 (top) of its limit (runs/23) |
+| routing | Metal1 to Metal5 in the partition, up to TopMetal1 at the top | 0 router markers, 0 antenna violations | sign-offs 7 and 8 | partition 0 router markers, 0 antenna violations; top 0 router markers, antenna item passed (sign-offs, runs/23) |
+| DRC, LVS | clean, no waiver | partition clean, top LVS clean with the latch-up deck stopped at its time-out, 0 markers in tiles | sign-offs 7 and 8 (runs/13), `scripts/latchup_tiled.sh` (runs/08) | partition clean; top LVS clean, DRC stopped at the latch-up deck's time-out as in release 1.0 (a `tool:` row), 0 markers in every other deck and in tiles (sign-offs, `scripts/latchup_tiled.sh`, runs/23) |
+| interface clock skew | within 100 ps at slow | 392 ps | `scripts/interface_skew.sh` (runs/13) | 219 ps after the routed balancing pass, a listed miss (runs/23) |
+| clock insertion delay, slow | (recorded) | 3.35 to 4.31 ns at the block's registers | `make views` (runs/12) | 1.77 to 3.17 ns at the block's registers (`make lanes2-views`, runs/23) |
+| power at the workload | (recorded) | 43.47 mW per partition, top 191.6 mW | partition sign-off 7, top sign-off 6 (runs/09) | 40.09 mW per partition, 4.38 mW (9.9%) less than 44.475 mW with the ECO in release 1.0; block 178.87 mW, 16.77 mW (8.6%) less than 195.64 mW with the ECO (sign-offs, runs/23) |
 
 ## Status
 
@@ -49,15 +49,16 @@ signed off. Each top gives `SIGNOFF OPEN` on its DRC item, a `tool:` row in
 tiled check stands in and finds 0 markers). The interface clock skew, 392 ps (391 ps with
 the ECO) against 100 ps, is a design miss listed in `signoff/pending`.
 
-Release 1.1, the two-lane derivative, is in work and has no release commit yet. Its plan is
-the section Two-lane derivative of the marapi-tdi Specification, and its review findings
-D1 to D5 are in the marapi-tdi Design Review. Its partition is built and signed off to
-`SIGNOFF FAIL` on one hold endpoint (0.011 ns), one fanout of 9 against 8 and the record
-item, with a last closure round written for the first two and not yet run (runs/22). Its
-top passed its clock step's setup and `rst_n` gate, and is not signed off. The dark_level
-run cannot find its case files from the project's root, where the lock is judged, and
-stands in `signoff/pending` with its coverage, mutants and gate-level rows. Release 1.0
-is unchanged by this work (`make release-unchanged`, runs/21).
+Release 1.1, the two-lane derivative, has no release commit yet: its release run,
+`make signoff-lanes2` from a clean checkout, has not been made. Its plan is the section
+Two-lane derivative of the marapi-tdi Specification, and its review findings D1 to D5 are
+in the marapi-tdi Design Review. From the build recorded in runs/23, its partition gives
+`SIGNOFF PASS` (29 passed, and 30 with the record item on a second run). Its top gave `SIGNOFF FAIL` with 29 passed and only the DRC item failed, on the latch-up deck's time-out, the cause of release 1.0's `tool:` row; the row `marapi_tdi_lanes2:drc` now stands in `signoff/pending` with that run's own log lines, so the next run should give `SIGNOFF OPEN`, which no run has shown yet. Flat timing passes in both modes at the slow and
+fast corners, with `rst_n` recovery met into all four instances by at least 0.447 ns. The
+interface clock skew, 219 ps after the routed balancing pass, is a listed miss with its
+cause in runs/23. The dark_level run reads its case files from `tests/cases` at the root,
+where `make lanes2-cases` copies them from the patched copy. Release 1.0 is unchanged by
+this work (`make release-unchanged`, runs/21).
 
 ## Commands
 
