@@ -382,7 +382,7 @@ Open
 ----
 
 - The interface clock skew, 219 ps against 100 ps after the routed balancing pass, a
-  listed miss (``signoff/pending``, runs/23). The routed pass only resizes the cells that
+  listed miss (runs/23). The routed pass only resizes the cells that
   the clock step placed, and could not move the partition clock pins the 175 ps to their
   common arrival.
 - The top's DRC item, a ``tool:`` row (``marapi_tdi_lanes2:drc``): the sign-off command
