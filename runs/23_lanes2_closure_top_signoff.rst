@@ -30,7 +30,11 @@ root. Git ignores them, and ``make check-cases`` leaves them out. On a clean clo
 ``git status`` was clean with the four files in place. With them present, the ECO's source
 step was made again (its copy is taken from the tracked files): ``patch -N`` applied all
 three patches, 14 files, and the copy's case files equal the root's. ``make
-release-unchanged`` passed on that clone.
+release-unchanged`` passed on that clone. On the main checkout it passed again at the end of the
+session, on 0e3d9e0. The check had failed there twice first: under ``make`` without
+``-s`` its hash dry run saw make's directory lines, and ``runs/signoff.csv`` differed by
+the derivative's rows. Both were fixed in the script, and a changed row of a released level
+still fails it.
 
 ``make lanes2-function`` at the root then passed the bench, coverage and mutant checks of
 both levels, and their pending rows were taken out of ``signoff/pending``:
