@@ -290,12 +290,17 @@ The following stays open.
 Release 1.1
 ===========
 
-Release 1.1 is the two-lane derivative, ``tdi_partition_lanes2`` placed four times in
-``marapi_tdi_lanes2``, built from the frozen RTL with the dark-level change and two
-resampler lanes (Specification, section Two-lane derivative). It has no release commit
-yet: its release run, ``make signoff-lanes2`` from a clean checkout where the lock is
-found, has not been made. The figures below come from the build and runs recorded in
-runs/23.
+Release 1.1 is commit cb6426e: the two-lane derivative, ``tdi_partition_lanes2`` placed
+four times in ``marapi_tdi_lanes2``, built from the frozen RTL with the dark-level change
+and two resampler lanes (Specification, section Two-lane derivative). From this commit,
+in a clean clone with an empty build folder, ``make -j3 signoff-lanes2`` built both levels
+from synthesis to GDS, judged them and ran the project's own checks in 4 h 6 min
+(runs/24). Every figure below is that of the build recorded in runs/23, and that run gave
+each of them again.
+
+Release 1.1 is signed off at the partition and not at the top. The top gives
+``SIGNOFF OPEN`` on its DRC item alone, which the sign-off command cannot finish, and the
+interface clock skew misses its limit (section Open below).
 
 Sign-off state
 --------------
@@ -304,18 +309,20 @@ Sign-off state
    :header-rows: 1
 
    * - level
-     - verdict (runs/23)
+     - verdict of the release run (runs/24)
    * - ``tdi_partition_lanes2``
-     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed (also a ``--release`` run)
    * - ``marapi_tdi_lanes2``
-     - ``SIGNOFF FAIL``, 29 passed, failed: drc, on the latch-up deck's time-out.
-       ``marapi_tdi_lanes2:drc`` now stands in ``signoff/pending`` as a ``tool:`` row with
-       release 1.0's cause, quoted from this run's log; no run has been made with it
+     - ``SIGNOFF OPEN``, 30 passed, open: drc, the ``tool:`` row
+       ``marapi_tdi_lanes2:drc``. The ``--release`` run, which lets no row stand open,
+       gives ``SIGNOFF FAIL`` on the same item
 
-Flat timing passes in both modes at both corners, with one set of port budgets for all
-four instances: setup +0.078 ns, hold +0.056 ns, and ``rst_n`` recovery into the four
+The target ends with ``signoff-lanes2: failed: lanes2-interface-skew``. Flat timing
+passes in both modes at both corners, with one set of port budgets for all four
+instances: setup +0.078 ns, hold +0.056 ns, and ``rst_n`` recovery into the four
 instances +0.447, +0.698, +0.513 and +0.478 ns at the slow corner. The views build
-(``make lanes2-views``). Current density, scan shift and the tiled latch-up check pass at both levels.
+(``make lanes2-views``, 48 files). Current density, scan shift and the tiled latch-up
+check pass at both levels, and release 1.0 is unchanged (``make release-unchanged``).
 
 Against release 1.0 with its dark-level ECO
 -------------------------------------------
@@ -387,6 +394,6 @@ Open
   common arrival.
 - The top's DRC item, a ``tool:`` row (``marapi_tdi_lanes2:drc``): the sign-off command
   counts the top's own 8,860 cells against its 10,000-cell bar, runs the kit's extra rules
-  on the whole layout, and their latch-up deck stops at the time-out. Every other deck
-  ended with 0 markers, and the tiled check finds none at either level.
-- The release run, ``make signoff-lanes2`` from a clean checkout, and the release commit.
+  on the whole layout, and their latch-up deck stops at the time-out, in runs/23 and again
+  in the release run (runs/24). Every other deck ended with 0 markers, and the tiled check
+  finds none at either level. It stands in for that item and is not sign-off.

@@ -32,7 +32,8 @@ Commands
      - Release 1.0 from a clean checkout, described below.
    * - ``make signoff-lanes2``
      - The build and sign-off of the two-lane derivative (release 1.1) from a clean
-       checkout, apart from ``make signoff``.
+       checkout, apart from ``make signoff``: 4 h 6 min with ``-j3 JOBS=8
+       FLOW_THREADS=8`` (runs/24).
    * - ``make function``
      - Lock, design, bench, coverage and mutants at both levels.
    * - ``make lanes2``

@@ -451,6 +451,16 @@ the runs that decided something are in the numbered files beside this one.
      - n/a
      - n/a
      - 23
+   * - release 1.1, ``make -j3 signoff-lanes2``
+     - both levels (cb6426e), clean clone
+     - synthesis to GDS, closure ECOs, sign-off: partition SIGNOFF PASS, 30 passed; top SIGNOFF OPEN, 30 passed, open: drc (its ``tool:`` row); FLAT PASS; target failed on the interface skew step alone (219 ps); 4 h 6 min
+     - +0.078 (partition), +0.701 (top)
+     - 0
+     - +0.056 (partition), +0.045 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - as runs/23
+     - 24
 
 Pictures
 --------

@@ -17,10 +17,11 @@ outline of its own and with the dark-level subtraction in its RTL.
 Release 1.0 is commit 098faa7. Its figures are those of the frozen design, from the build
 of commit 2d04337 and the runs named in the run column, and one `make signoff` from a
 clean clone of 098faa7 gave them again (runs/19). The figures of the dark-level ECO and
-the causes behind each figure are in the marapi-tdi Release Notes in `doc/`. The column of
-release 1.1 is filled in from its own runs.
+the causes behind each figure are in the marapi-tdi Release Notes in `doc/`. Release 1.1
+is commit cb6426e. Its column gives the figures of the build recorded in runs/23, and one
+`make signoff-lanes2` from a clean clone of cb6426e gave each of them again (runs/24).
 
-| target | specification | release 1.0 (098faa7) | run | release 1.1, two lanes |
+| target | specification | release 1.0 (098faa7) | run | release 1.1 (cb6426e), two lanes |
 |---|---|---|---|---|
 | core clock, partition | 8.474 ns, 5% OCV, slow, typical and fast | setup +0.090 ns, hold +0.019 ns (fast), both modes | partition sign-offs 6 and 7, release run (runs/13) | setup +0.078 ns, hold +0.056 ns (fast), both modes (partition sign-off, runs/23) |
 | core clock, top | same | setup +0.327 ns (`rst_n` into the partitions), hold +0.079 ns (fast), both modes | top sign-off 8 (runs/13) | setup +0.701 ns, hold +0.045 ns (fast), both modes (top sign-off, runs/23) |
@@ -49,16 +50,34 @@ signed off. Each top gives `SIGNOFF OPEN` on its DRC item, a `tool:` row in
 tiled check stands in and finds 0 markers). The interface clock skew, 392 ps (391 ps with
 the ECO) against 100 ps, is a design miss listed in `signoff/pending`.
 
-Release 1.1, the two-lane derivative, has no release commit yet: its release run,
-`make signoff-lanes2` from a clean checkout, has not been made. Its plan is the section
-Two-lane derivative of the marapi-tdi Specification, and its review findings D1 to D5 are
-in the marapi-tdi Design Review. From the build recorded in runs/23, its partition gives
-`SIGNOFF PASS` (29 passed, and 30 with the record item on a second run). Its top gave `SIGNOFF FAIL` with 29 passed and only the DRC item failed, on the latch-up deck's time-out, the cause of release 1.0's `tool:` row; the row `marapi_tdi_lanes2:drc` now stands in `signoff/pending` with that run's own log lines, so the next run should give `SIGNOFF OPEN`, which no run has shown yet. Flat timing passes in both modes at the slow and
-fast corners, with `rst_n` recovery met into all four instances by at least 0.447 ns. The
-interface clock skew, 219 ps after the routed balancing pass, is a listed miss with its
-cause in runs/23. The dark_level run reads its case files from `tests/cases` at the root,
-where `make lanes2-cases` copies them from the patched copy. Release 1.0 is unchanged by
-this work (`make release-unchanged`, runs/21).
+Release 1.1, commit cb6426e, is the two-lane derivative. Its plan is the section Two-lane
+derivative of the marapi-tdi Specification, and its review findings D1 to D5 are in the
+marapi-tdi Design Review. One `make -j3 signoff-lanes2` from a clean clone of cb6426e,
+where the sign-off command compares the locked limits, built and judged both levels in
+4 h 6 min (runs/24). Its partition gives `SIGNOFF PASS` (30 passed, and also in a
+`--release` run). Its top is not signed off: it gives `SIGNOFF OPEN` with 30 passed, open
+only on the DRC item, whose latch-up deck stops at its time-out, release 1.0's cause, in
+the `tool:` row `marapi_tdi_lanes2:drc` (the tiled check stands in and finds 0 markers).
+Flat timing passes in both modes at the slow and fast corners, with `rst_n` recovery met
+into all four instances by at least 0.447 ns. The interface clock skew, 219 ps after the
+routed balancing pass, is a listed miss with its cause in runs/23, and the target ends
+`signoff-lanes2: failed: lanes2-interface-skew` on it alone. The dark_level run reads its
+case files from `tests/cases` at the root, where `make lanes2-cases` copies them from the
+patched copy. Release 1.0 is unchanged by this work (`make release-unchanged`, runs/21 and
+runs/24).
+
+## Releases
+
+- **1.1, commit cb6426e.** The two-lane derivative, `marapi_tdi_lanes2` around four
+  copies of `tdi_partition_lanes2`, with the dark-level subtraction in its RTL. Against
+  release 1.0 with its dark-level ECO it has 5,693 fewer partition cells at synthesis, 5.9%
+  less die area and 16.77 mW (8.6%) less power at the workload. The partition is signed
+  off; the top is `SIGNOFF OPEN` on its DRC `tool:` row alone; the interface clock skew,
+  219 ps, is a listed miss (runs/24). Release Notes, section Release 1.1.
+- **1.0, commit 098faa7.** The three-lane block with the dark-level ECO on its partition.
+  Both partitions are signed off; both tops are `SIGNOFF OPEN` on their DRC `tool:` rows;
+  the interface clock skew, 392 ps, is a listed miss (runs/19). Release Notes, section
+  Release 1.0.
 
 ## Commands
 
@@ -70,7 +89,7 @@ the project needs for its sign-off. Only its `SIGNOFF PASS` counts as signed off
 |---|---|
 | `make ci` | the checks that CI runs on every landing, about 20 minutes |
 | `make signoff` | release 1.0 from a clean checkout to GDS, with the dark-level ECO, sign-off at both levels, views and own checks (5 h 59 min with `-j3`, runs/19) |
-| `make signoff-lanes2` | the build and sign-off of the two-lane derivative, apart from `make signoff` |
+| `make signoff-lanes2` | release 1.1, the two-lane derivative, from a clean checkout to GDS, with sign-off at both levels, views and own checks, apart from `make signoff` (4 h 6 min with `-j3`, runs/24) |
 | `make function` | lock, design, bench, coverage and mutants at both levels |
 | `make views` | the hand-off views of release 1.0's frozen design (Integration Notes) |
 
