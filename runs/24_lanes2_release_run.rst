@@ -148,3 +148,10 @@ Release
 Commit cb6426e is release 1.1. It is signed off at the partition
 (``SIGNOFF PASS``) and not at the top (``SIGNOFF OPEN`` on the DRC ``tool:`` row); the
 interface clock skew of 219 ps is a listed miss.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 3a48bc3, the commit that records this run, with an empty
+``HOME`` and ``CI_JOBS=8``, passed in 10 min 58 s. Each of its bad cases failed, as it
+must.
