@@ -26,6 +26,7 @@ module line_control (
   logic [7:0] leave_mask;
   logic [7:0] cut_mask;
   logic [7:0] open_mask;
+  logic [4:0] kept;
   logic       priming;
   logic       slot_free;
   logic       overflow_set;
@@ -44,11 +45,14 @@ module line_control (
   assign overflow_set = line_start && !priming && !slot_free;
 
   // Free the outputs that a cut line could have fed
+  // Bit i of kept is the keep decision of output n-i, taken at the start of line n-i-1. The
+  // slot of an output that was not kept still belongs to the output eight lines earlier,
+  // which no cut line feeds, so only the slots of kept outputs clear.
   always_comb begin
     cut_mask = '0;
     if (line_cut) begin
       for (int i = 0; i < 5; i++) begin
-        cut_mask[3'(next_line - 3'(i))] = 1'b1;
+        cut_mask[3'(next_line - 3'(i))] = kept[i];
       end
     end
   end
@@ -56,16 +60,18 @@ module line_control (
   assign open_mask = line_keep ? (8'd1 << keep_slot) : 8'd0;
   assign busy_next = (busy & ~leave_mask & ~cut_mask) | open_mask;
 
-  // Update line number, busy bits and overflow status
+  // Update line number, keep decisions, busy bits and overflow status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_number  <= 3'd7;
+      kept         <= '0;
       busy         <= '0;
       sts_overflow <= 1'b0;
       sts_line_cut <= 1'b0;
     end else begin
       if (line_start) begin
         line_number <= next_line;
+        kept        <= {kept[3:0], line_keep};
       end
       busy         <= busy_next;
       sts_overflow <= overflow_set || (sts_overflow && !overflow_clear);

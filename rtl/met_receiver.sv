@@ -19,6 +19,8 @@ module met_receiver (
 
   logic        either_rst_n;
   logic        write_rst_n;
+  logic        write_seen_n;
+  logic        read_rst_in_n;
   logic        read_alive;
   logic        read_seen;
 
@@ -29,7 +31,7 @@ module met_receiver (
   logic [3:0]  write_level;
   logic [4:0]  level_ahead;
 
-  // Reset each side from either reset pin
+  // Reset the write side from either reset pin
   assign either_rst_n = rst_n && met_rst_n;
 
   reset_sync u_write_reset (
@@ -39,9 +41,25 @@ module met_receiver (
     .rst_out_n (write_rst_n)
   );
 
+  // Take the write side's reset into the clk domain
+  // The write side's reset stays low for a met_clk period or more after either pin's
+  // release, so a two-flop synchronizer on clk never misses it. Its output resets the read
+  // side and the packet parser just after a clk edge, so that the registers that commit a
+  // packet see its words either whole or cleared. The core reset keeps its own
+  // asynchronous path, because it resets those registers too, and scan resets the read
+  // side from both pins.
+  sync_2ff u_write_seen (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (write_rst_n),
+    .data_out (write_seen_n)
+  );
+
+  assign read_rst_in_n = test_mode ? either_rst_n : (rst_n && write_seen_n);
+
   reset_sync u_read_reset (
     .clk       (clk),
-    .rst_in_n  (either_rst_n),
+    .rst_in_n  (read_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (read_rst_n)
   );

@@ -66,10 +66,9 @@ to = ["u_met_receiver.u_write_reset.stage1", "u_met_receiver.u_write_reset.stage
 reason = "the core reset asserts the FIFO's write side asynchronously, released by its own met_clk synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["met_rst_n"]
-to = ["u_met_receiver.u_read_reset.stage1", "u_met_receiver.u_read_reset.stage2"]
-reason = "the metrology reset asserts the FIFO's read side asynchronously, released by its own clk synchronizer"
+scheme = "synchroniser"
+from = ["u_met_receiver.u_write_reset.stage2"]
+reason = "the write side's reset, low from either pin's assertion until a met_clk period or more after its release, taken into clk through a two-flop synchronizer; its output resets the FIFO's read side and the packet parser just after a clk edge, so that a packet is committed whole or lost whole"
 
 # The metrology words carry their fields in the low bits and the header mark in bit 31.
 [[allow]]
