@@ -36,8 +36,10 @@ pins. Unless noted, the runs use the product setting of three resampler lanes.
      - ``out_ready`` low for 400 cycles twice, and random framer stalls of one to three
        cycles. No line may be lost.
    * - backpressure_long
-     - ``out_ready`` low for five line periods. The exact lines lost, ``sts_overflow``
-       and its clear are checked.
+     - ``out_ready`` low for five line periods, and later for twelve, during which line 28
+       is cut after outputs 28 and 29 were lost to an overflow. Their slots still hold
+       outputs 20 and 21, which must keep them, so outputs 36 and 37 are lost as well. The
+       exact lines lost, ``sts_overflow`` and its clears are checked.
    * - midline_writes
      - Drift samples and register writes in the middle of lines and rows, a slope
        reversal, ROW_ENABLE changes, writes to unused addresses, reserved packet types and
@@ -74,6 +76,13 @@ no other edge. Every line lost to a busy slot must show ``sts_overflow`` at that
 a metrology word. In the runs the statuses changed at most 10 cycles after the word. The
 testbench also checks that its own cases keep the 576-cycle line period for every line
 that is not cut.
+
+The testbench checks a line lost to a busy slot against ``sts_overflow`` two edges after
+its start of line. The bit is sticky, so an earlier overflow that was not cleared also
+passes that check, and a run that tests a loss clears the bit before it. The testbench
+also looks for the holder of a slot among the outputs in the model's table alone, so an
+output kept in the last lines of a run is never taken as a holder. Both are limits of
+the locked testbench.
 
 The runs of ``signoff run --only bench,coverage,mutants`` on 2026-12-22 at commit aed2e68
 gave these figures.

@@ -253,7 +253,27 @@ def case_backpressure_long():
             events = {50: [met_op(c, clear(1))],
                       300: [expect(STS_OVERFLOW, 0), allow(1 << STS_CLAMPED)]}
         c.line(500 + n, kind=0 if n % 4 else 3, events=events)
-    c.end(drain=1500)
+
+    # Stall again and cut line 28
+    # Outputs 28 and 29 are lost to overflow, so their slots still hold outputs 20 and 21 when
+    # line 28 is cut. Those slots must stay busy, and outputs 36 and 37 are lost as well. The
+    # CLEAR in line 32 lets the rise of sts_overflow at the start of line 35 be seen.
+    base = 1 << STS_OVERFLOW | 1 << STS_CLAMPED
+    cut_flag = line_cut_flag(c, base)
+    cut_flag[420].append(expect(STS_OVERFLOW, 0, 0))
+    plan = {24: {100: [allow(base), ('ready', READY_LOW_FOR, 12 * LINE_PERIOD)]},
+            27: {300: [expect(STS_OVERFLOW, 1)]},
+            29: cut_flag,
+            30: {1: [expect(STS_OVERFLOW, 1, 20)]},
+            32: {50: [met_op(c, clear(1))], 300: [expect(STS_OVERFLOW, 0)]},
+            35: {1: [expect(STS_OVERFLOW, 1, 20)]}}
+    for n in range(24, 41):
+        if n == 29:
+            c.op(allow(base | 1 << STS_LINE_CUT))
+        c.line(500 + n, kind=0 if n % 4 else 3, beats=200 if n == 28 else 512,
+               events=plan.get(n))
+    c.cuts = [28]
+    c.end(drain=2500)
     return c
 
 
