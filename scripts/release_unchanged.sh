@@ -10,7 +10,7 @@ if [ "$1" = "--bad" ]; then
   bad=1
   shift
 fi
-ref=${1:-098faa7}
+ref=${1:-8b3a199}
 build=$(realpath -m "${BUILD_DIR:-build/release_unchanged}")
 [ $bad = 1 ] && build=$build/bad
 release_build=${RELEASE_BUILD:-}
@@ -194,8 +194,11 @@ makefiles = {os.path.relpath(path, f"{build}/{side}") if path.startswith("/") el
              for side in ("reference", "work") for path in open(f"{compare}/{side}.makefiles").read().split()}
 hashed = {name for line in commands.splitlines() if "sha256sum ROOT" in line
           for name in re.findall(r"ROOT/(?:build/eco/src/)?(\S+)", line)}
-released = {path[8:-5] for path in files["reference"]
-            if re.fullmatch(r"signoff/[^/.]+\.toml", path)}
+# The released levels are those that the release's own commands sign off. A derivative's
+# level is named after a released one, with a tag such as _lanes2.
+released = set(re.findall(r"signoff/(\w+)\.toml", commands))
+derived = {path[8:-5] for path in every if re.fullmatch(r"signoff/[^/.]+\.toml", path)} - released
+tags = tuple({name[len(base):] for name in derived for base in released if name.startswith(base + "_")})
 
 exact = set()
 
@@ -206,11 +209,12 @@ def normal(path, text):
                   lambda match: match.group(0) if match.group(1) + "=" in commands else match.group(2), text)
     # A shell branch that the default switches off, with its comment, is never taken
     text = re.sub(r'(?:#[^\n]*\n)*if \[ "0" = 1 \]; then\n.*?\nfi\n\n?', "", text, flags=re.S)
-    # Pending rows of levels that the reference does not sign off are not read by its runs
+    # Pending rows of levels that the reference does not sign off are not read by its runs,
+    # nor are the rows of a derivative's own checks, whose keys end in its tag
     if path.endswith("pending"):
         text = "".join(line for line in text.splitlines(True)
-                       if ":" not in line.split(" ")[0] or line.split(":")[0] in released
-                       or "*" in line.split(":")[0])
+                       if (":" not in line.split(" ")[0] and not line.split(" ")[0].endswith(tags))
+                       or line.split(":")[0] in released or "*" in line.split(":")[0])
     # So are the run table's rows of such levels
     if path == "runs/signoff.csv":
         text = "".join(line for line in text.splitlines(True)
