@@ -56,8 +56,8 @@ product setting of three lanes.
        the slots run out.
      - serious
      - The accumulator is banked by pair parity, and the lanes take neighbouring columns.
-       A line of 512 beats then leaves in 513 to 516 cycles with the framer ready, well
-       within the 576-cycle line.
+       A line of 512 beats then leaves within the 576-cycle line with the framer ready,
+       in up to about 551 cycles.
      - workload (eight lines or more, line_cycles, latency not growing), nodrift
    * - R3
      - Slots are never marked valid. After a core reset, rows 1 to 3 of the first line add
@@ -194,9 +194,10 @@ product setting of three lanes.
      - The metrology port accepted words during a core reset and could miss a short
        reset of the other domain.
      - serious
-     - Each FIFO side is reset asynchronously by either reset pin and released by its
-       own synchronizer. ``met_ready`` stays low until the read side's release is
-       confirmed.
+     - The write side is reset asynchronously by either reset pin, and the read side by
+       ``rst_n`` and by the write side's reset through a two-flop synchronizer on clk, so
+       that it is cleared just after a clk edge. Each side is released by its own
+       synchronizer. ``met_ready`` stays low until the read side's release is confirmed.
      - core_reset, met_reset
    * - R21
      - The first three-lane accumulator read finished sums through port A only, which the

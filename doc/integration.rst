@@ -89,9 +89,9 @@ Clocks and resets
      - 1
 
 Both resets are released through synchronizers inside the block, so you can release them
-at any time and in any order, and a pulse of any length is taken. The timing of each reset
-alone and of the first access after it is given in the Interface Specification, section
-Resets.
+at any time and in any order. Hold each pin low for at least 4 ns, as given in the
+Interface Specification, section Resets, which also gives the timing of each reset alone
+and of the first access after it.
 
 Port budgets
 ============
@@ -151,10 +151,10 @@ level around the partition's views.
 Output stream
 =============
 
-An output line is 512 beats, but ``out_valid`` can fall for a cycle inside a line where
-the block changes from one partition's columns to the next. With ``out_ready`` high, a
-line took 513 to 516 cycles in the testbench runs, and the output line period stays within
-the 576-cycle line. The framer must therefore accept gaps inside a line.
+An output line is 512 beats, but ``out_valid`` can fall anywhere inside a line. With
+``out_ready`` high, a line takes up to about 551 cycles, with three lanes and lines back to
+back, and stays within the 576-cycle line. The framer must therefore accept gaps inside a
+line.
 
 Views
 =====

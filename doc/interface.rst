@@ -187,12 +187,15 @@ received no contribution reads 0. A beat transfers at a rising clk edge at which
 fall between beats of a line, so the framer must not rely on gap-free lines. Output lines
 leave in increasing line number, each whole, in column order.
 
-With the framer ready, a line takes a few cycles more than its 512 beats, because
-``out_valid`` can fall for a cycle where the block changes from one partition's columns to
-the next (513 to 516 cycles were seen in the testbench runs). The line period at the output
-is at most 576 cycles. The output latency is counted from the rising edge at which the input
-register samples beat 511 of input line L+3 to the rising edge at which beat 0 of output L
-transfers. It is at most 20 cycles while the framer is ready and output L-1 has left by
+With the framer ready, a line takes more cycles than its 512 beats, because ``out_valid``
+can fall anywhere in a line. The longest line is about 551 cycles, with three lanes and
+lines back to back, where partition 0's cut-through reads its 128 pairs in 167 cycles and
+``out_valid`` falls in every other cycle for beats 1 to about 39. With the framer ready, an
+output line takes at most 576 cycles from its first beat to its last. The time between the
+first beats of two outputs follows the input line period and the change of latency. The
+output latency is counted from the rising edge at which the input register samples beat
+511 of input line L+3 to the rising edge at which beat 0 of output L transfers. It is at
+most 20 cycles while the framer is ready and every earlier output that leaves has left by
 then.
 
 Output L-1 may still be leaving where the last beats of two input lines come closer than
@@ -207,9 +210,10 @@ same way), and 19 cycles with lines back to back at their full 576-cycle period
 The framer can hold ``out_ready`` low without stopping the ingress, because the sums wait
 in their slots. Output L must have left completely by the start of input line L+7, which
 reuses its slot. With 576-cycle lines and the framer otherwise ready, a single stall shorter
-than about 1,260 cycles loses no line. That is three line periods (1,728 cycles) less the
-466 cycles from the start of line L+4 to the last beat of output L at the latency goal. A
-longer stall loses whole lines and sets ``sts_overflow``.
+than about 1,190 cycles loses no line. That is three line periods (1,728 cycles) less the
+531 cycles from the start of line L+4 to the last beat of output L where line L+3 has its
+spare cycles before its last row, so that its last row-3 beat comes in the cycle before
+line L+4 starts. A longer stall loses whole lines and sets ``sts_overflow``.
 
 Metrology port
 ==============
@@ -224,7 +228,7 @@ synchronizer, that the read side has left reset, and when the FIFO cannot take a
 word. It is set at an edge only if the FIFO level seen by the write side (from the
 synchronized read pointer), plus the word in the pin register, plus one if ``met_ready`` is
 already high, is 7 or less. A word offered while ``met_ready`` is high therefore always
-has room.
+has room. ``met_valid`` may fall before its word transfers, and that word is not taken.
 
 The ``met_`` pins are registered on ``met_clk``, and a word that transfers at one edge is
 written into the FIFO at the next. Its write pointer crosses to clk through two flops, and
@@ -238,18 +242,20 @@ parser takes it.
    * - edge
      - event
    * - 2
-     - The write side leaves reset. The read side leaves reset at the second clk edge and
-       confirms its release at the third, at most 25.4 ns after the release.
-   * - 3, 4
-     - The write side's two-flop synchronizer takes the read side's confirmation. The third
-       ``met_clk`` edge comes 40 ns or more after the release, after the third clk edge.
-   * - 5
+     - The write side leaves reset. The read side takes this through a two-flop
+       synchronizer on clk, leaves reset at the fourth clk edge after it and confirms its
+       release at the fifth, at most 42.4 ns later.
+   * - 4 to 6
+     - The write side's two-flop synchronizer takes the read side's confirmation at edges 4
+       and 5, or 5 and 6. The fourth ``met_clk`` edge comes 40 ns after the second.
+   * - 6 or 7
      - ``met_ready`` is set.
-   * - 6
+   * - 7 or 8
      - The first word offered is accepted.
 
-This holds for a release of ``met_rst_n``, of ``rst_n``, of both, and after a one-cycle
-pulse on ``rst_n``. A synchronizer that resolves late can add one edge.
+This holds for a release of ``met_rst_n``, of ``rst_n``, of both, after a one-cycle pulse
+on ``rst_n`` and after a pulse on ``met_rst_n`` of the minimum length (section Resets). A
+synchronizer that resolves late can add one edge.
 
 Packets
 -------
@@ -411,7 +417,8 @@ in section Configuration and drift against the line.
      - CLEAR bit 0, or a core reset.
    * - ``sts_clamped``
      - The drift unit clamps the slope or an offset of a sample, which happens only when
-       the value lies strictly outside its bound.
+       the value lies strictly outside its bound. It rises within the commit time of its
+       packet (section Packets), before any later packet acts.
      - CLEAR bit 1, or a core reset.
    * - ``sts_line_cut``
      - A line is cut, that is an ``in_sol`` beat is accepted while the current line has
@@ -650,8 +657,8 @@ comes next, the first line that uses it is as follows.
    :header-rows: 1
 
    * - packet
-     - last word at least 100 clk cycles before the ``in_sol`` beat of line n
-     - less than 100 cycles before it
+     - last word at least 40 clk cycles before the ``in_sol`` beat of line n
+     - less than 40 clk cycles before it
    * - drift sample, ROW_ENABLE
      - n+1
      - n+1 or n+2
@@ -698,16 +705,28 @@ beat is out of reset from E on.
        line, numbered 0. A beat sampled at E-1 or earlier meets the line logic still in
        reset and is dropped.
      - A word offered at the first ``met_clk`` edge at which ``met_ready`` is high (the
-       sixth after the release) is accepted. The parser discards words until the next
-       header, so it is processed if it is a header.
+       seventh or eighth after the release, section Handshake and crossing) is accepted.
+       The parser discards words until the next header, so it is processed if it is a
+       header.
 
 After a core reset, ``met_ready`` rises again once the write side has left reset and has
 seen the read side's release, so the metrology port's first access follows the same rule
 as after a metrology reset. A DARK_OFFSET write sent in that first access takes effect as
 given in section Configuration and drift against the line. Until it takes effect, the lines
 use offsets of 0 after a core reset, and after a metrology reset alone the values held
-before it. A reset pulse on either pin, however short, resets both sides
-of the FIFO, because each side's reset is asserted asynchronously by either pin.
+before it. Either reset pin resets both sides of the FIFO. The write side's reset is asserted
+asynchronously by either pin and the read side's by ``rst_n``. ``met_rst_n`` reaches the read
+side through the write side's reset and a two-flop synchronizer on clk, two or three clk
+edges after its assertion, so that the parser's state is cleared just after an edge and a
+packet is committed whole or lost whole.
+
+Hold ``rst_n`` and ``met_rst_n`` low for at least 4 ns. Each pin feeds several separate
+two-flop synchronizers (the top's core reset, each partition's own and both FIFO sides), and
+a pulse that one of them misses would reset one part of the block and not another. At the
+slow corner the flops need 1.3 ns low at the slowest slew of the reset trees (0.80 ns), and
+the trees shrink a pulse by up to 0.5 ns from the pin to a flop (release 1.0.1, runs/25).
+The 4 ns keeps twice that in hand and stays within one clk cycle, so the one-cycle
+``rst_n`` pulse of the table in section Handshake and crossing is legal.
 
 Output lines
 ============

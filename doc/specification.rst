@@ -198,7 +198,8 @@ define ``TDI_LANES2``, and ``make lanes2`` runs the workload with it.
      - 344 cycles
 
 The customer's line period of 1,152/lanes cycles (576 at least) sets the 576-cycle line.
-With two lanes the row budget holds exactly, so an offset step must cost no cycle. The tap
+With two lanes the row budget holds exactly, 128 cycles from the start of a row's pass, so
+an offset step must cost no cycle. The tap
 fetch therefore reads four columns a cycle into a buffer ahead of the lanes, which consume
 two or three, and a step only moves the window within that buffer.
 
@@ -469,8 +470,10 @@ on average it uses every second cycle with two lanes and three cycles in four wi
 lanes. The generator builds row r for line n+1 once the last group of row r's pass in line
 n has been selected, so it never writes an entry that is still to be read. It then has one
 line period less one row, about 448 cycles, before row r of line n+1 is needed. Its 64
-writes fit even at one free cycle in four. After a reset the generator builds all four rows
-from the reset values before the first pass.
+writes fit even at one free cycle in four. After a reset the generator builds the lowest
+pending row first, and each pass of the first line requests its row again, so where the
+first line starts soon after the reset, its row-3 pass reads entries that were never built.
+That line is a priming line and keeps no output, so nothing at the ports changes.
 
 The generator saturates S to +-14 columns, as a guard for a partition driven directly
 without the drift unit's clamp. The line step and the row enable of a group are taken from
@@ -507,8 +510,12 @@ Keep decision
 Busy bits
    The busy bit of output L clears when beat 511 of output L leaves the ``out_`` port. The
    merger learns L mod 8 from ``res_slot``. When line n-1 is found cut at the start of line
-   n, the busy bits of outputs n-4 to n (those that line n-1 could feed) clear. An output
-   that has started to leave is never among them, because a started output is complete
+   n, the busy bit of each of outputs n-4 to n (those that line n-1 could feed) that was kept
+   clears. The top holds the keep decisions of the last five line starts for this. The slot
+   of an output that was not kept, because its line was priming or it was lost to an
+   overflow, still belongs to the output eight lines earlier, which no cut line feeds, so
+   its bit stays set until that output leaves. An output that has started to leave is never
+   among the cleared ones, because a started output is complete
    and completion needs row 3 of its last line, which a cut line never reaches. The clear
    from the merger is registered, and the cycle-level outcome is given in the Interface
    Specification, section Where requests meet.
@@ -576,8 +583,9 @@ Output path and latency
 Every partition writes its row-3 sums into their slot and never waits on ``res_ready``. The
 merger takes partition 0's row-3 sums by cut-through while it can, so the first beat of a
 line leaves early, and otherwise reads the stored slot. Partitions 1 to 3 follow in turn,
-in column order. A line is 512 beats, and with the framer ready it takes a few cycles more
-(513 to 516 in the testbench runs). The merger turns to the next partition in the cycle
+in column order. A line is 512 beats, and with the framer ready it takes more cycles, up to
+about 551 with three lanes and lines back to back (Interface Specification, section
+Output). The merger turns to the next partition in the cycle
 after it takes pair 127, and every result station moves a word each cycle, so the bubbles
 come from the next partition's readout, which has stalled behind its full stations and
 restarts only when the merger turns to it, and whose first reads come late when a
@@ -650,8 +658,11 @@ accumulator's read ports (commit d62d887) has taken one of those cycles.
      - u+3
      - 16
 
-With two lanes the partition share is exactly these 11 cycles, and the total is 16. With
-three lanes ``res_valid`` comes 12 to 13 cycles after e0 when row 3 is followed by a
+With two lanes the total is 15 to 17 cycles, by drift. A pass's first group waits for the
+couples that hold the taps of columns 0 and 1, which are two in this table but three or one
+where the two columns' shifts differ by one and column 0's first tap lies at an edge of its
+couple. A pass that starts a cycle late also delays the next row's pass while rows arrive
+back to back, so the lag reaches row 3. With three lanes ``res_valid`` comes 12 to 13 cycles after e0 when row 3 is followed by a
 64-cycle gap, for a total of 17 to 18. With lines back to back, where the slot clear leaves
 port B no slack (section Slot clear on open), it comes 14 to 15 cycles after e0, for a
 total of 19 to 20, which reaches the goal with no cycle in hand.
@@ -974,9 +985,16 @@ asynchronously and released through a two-flop synchronizer in its own domain. E
 partition receives the ``rst_n`` pin itself and synchronizes it with its own two flops, so
 every partition sees the pin's falling edge, also in a simulation that starts with the
 top's synchronized reset already low. Its port registers take the partition's ``rst_n``
-port directly, and everything else in it takes its synchronized reset. Each
-side of the metrology FIFO is reset asynchronously by either reset pin, so a short pulse on
-the other domain's reset is never missed, and is released by its own synchronizer.
+port directly, and everything else in it takes its synchronized reset.
+
+The write side of the metrology FIFO is reset asynchronously by either reset pin and
+released by its own synchronizer on ``met_clk``. The read side and the packet parser are
+reset asynchronously by ``rst_n``, and also by the write side's reset taken into the clk
+domain through a two-flop synchronizer. That reset stays low for a ``met_clk`` period or
+more after the release, so the synchronizer never misses it. A metrology reset therefore
+resets the read side just after a clk edge, two or three edges after the assertion, and the
+registers that commit a packet, which take the core reset only, see its words either whole
+or cleared. The read side leaves reset after the write side.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -1043,8 +1061,9 @@ to 0 and ``scan_in[19:16]`` is unused in the RTL, and scan insertion connects bo
      - top
      - met_clk
 
-The 20 chains are balanced within 10% at each level. No chain crosses a clock domain or
-ends on a synchronizer's first stage. Shift runs at 20 MHz on both clocks with ``scan_en``
+The partition's chains, and the top's three chains on clk (16 to 18), are balanced within
+10%. Chain 19 holds the top's met_clk flops. No chain crosses a clock domain or ends on a
+synchronizer's first stage. Shift runs at 20 MHz on both clocks with ``scan_en``
 and ``test_mode`` high.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate three groups of
@@ -1339,11 +1358,11 @@ changes, and section Line timing gives the resampling work for both settings.
      - 576 cycles
      - 576 cycles
    * - output latency
-     - 16 cycles (estimate)
+     - 15 to 17 cycles, by drift (section Output path and latency)
      - 17 cycles (measured)
 
-With two lanes a row takes exactly its 128 cycles, so an offset step must cost no cycle,
-which the tap fetch's lookahead provides. The bench figures of the derivative are given in
+With two lanes a row takes exactly its 128 cycles, counted from the start of its pass, so an
+offset step must cost no cycle, which the tap fetch's lookahead provides. The bench figures of the derivative are given in
 its run record in ``runs/``.
 
 Outline
