@@ -302,9 +302,9 @@ top_eco_round = $(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
   { tail -20 $(TOP_BUILD)/eco_$(5).log; exit 1; }; \
   grep '^eco: ' $(TOP_BUILD)/eco_$(5).log
 
-# A derivative's last closure round on the ECO's own extraction, where its settings folder
-# holds one (eco_last.tcl)
-TOP_ECO_LAST = $(if $(filter-out marapi_tdi,$(TOP_FLOW)),$(wildcard $(PROJECT_ROOT)/flow/$(TOP_FLOW)/eco_last.tcl))
+# A last closure round on the ECO's own extraction, where the settings folder holds one
+# (eco_last.tcl)
+TOP_ECO_LAST = $(wildcard $(PROJECT_ROOT)/flow/$(TOP_FLOW)/eco_last.tcl)
 top_eco_last = $(if $(TOP_ECO_LAST),$(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
   RUN_SCRIPT=$(TOP_ECO_LAST) RUN_LOG_NAME_STEM=5_5_eco_last BLOCK_DIR=$(PROJECT_ROOT)/flow/tdi_partition \
   > $(TOP_BUILD)/eco_last.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_last.log; exit 1; }; \
