@@ -10,7 +10,7 @@ if [ "$1" = "--bad" ]; then
   bad=1
   shift
 fi
-ref=${1:-8b3a199}
+ref=${1:-e73aa01}
 build=$(realpath -m "${BUILD_DIR:-build/release_unchanged}")
 [ $bad = 1 ] && build=$build/bad
 release_build=${RELEASE_BUILD:-}
@@ -210,9 +210,11 @@ def normal(path, text):
     # A shell branch that the default switches off, with its comment, is never taken
     text = re.sub(r'(?:#[^\n]*\n)*if \[ "0" = 1 \]; then\n.*?\nfi\n\n?', "", text, flags=re.S)
     # Pending rows of levels that the reference does not sign off are not read by its runs,
-    # nor are the rows of a derivative's own checks, whose keys end in its tag
+    # nor are the rows of a derivative's own checks, whose keys end in its tag. A run reads a
+    # row's key and whether its reason is a tool's, and the rest of the reason is the record.
     if path.endswith("pending"):
-        text = "".join(line for line in text.splitlines(True)
+        text = "".join(line.split(" ")[0] + (" tool:" if " tool:" in line else "") + "\n"
+                       for line in text.splitlines(True)
                        if (":" not in line.split(" ")[0] and not line.split(" ")[0].endswith(tags))
                        or line.split(":")[0] in released or "*" in line.split(":")[0])
     # So are the run table's rows of such levels
