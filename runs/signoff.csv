@@ -1,49 +1,49 @@
 name,figure,value
 marapi_tdi,bench_line_cycles,576
 marapi_tdi,bench_output_latency_cycles,17
-marapi_tdi,cell_area_um2,163274
+marapi_tdi,cell_area_um2,163461
 marapi_tdi,core_area_um2,8.96166e+06
 marapi_tdi,die_area_um2,9.10818e+06
-marapi_tdi,excepted_endpoints,563
+marapi_tdi,excepted_endpoints,562
 marapi_tdi,exceptions,10
-marapi_tdi,hold_slack_ns,0.078577
+marapi_tdi,hold_slack_ns,0.002852
 marapi_tdi,max_delays_ns,120.748
 marapi_tdi,period_ns,8.474
-marapi_tdi,power_mw,191.625
-marapi_tdi,setup_slack_ns,0.326908
-marapi_tdi,synth_cells,5936
-marapi_tdi,timed_endpoints,8736
-marapi_tdi,wire_length_um,962053
+marapi_tdi,power_mw,190.931
+marapi_tdi,setup_slack_ns,0.258923
+marapi_tdi,synth_cells,5956
+marapi_tdi,timed_endpoints,8778
+marapi_tdi,wire_length_um,950250
 marapi_tdi_eco,bench_line_cycles,576
 marapi_tdi_eco,bench_output_latency_cycles,17
-marapi_tdi_eco,cell_area_um2,163274
+marapi_tdi_eco,cell_area_um2,163461
 marapi_tdi_eco,core_area_um2,8.96166e+06
 marapi_tdi_eco,die_area_um2,9.10818e+06
-marapi_tdi_eco,excepted_endpoints,563
+marapi_tdi_eco,excepted_endpoints,562
 marapi_tdi_eco,exceptions,10
-marapi_tdi_eco,hold_slack_ns,0.078577
+marapi_tdi_eco,hold_slack_ns,0.002852
 marapi_tdi_eco,max_delays_ns,120.748
 marapi_tdi_eco,period_ns,8.474
-marapi_tdi_eco,power_mw,195.644
-marapi_tdi_eco,setup_slack_ns,0.336077
-marapi_tdi_eco,synth_cells,5936
-marapi_tdi_eco,timed_endpoints,8800
-marapi_tdi_eco,wire_length_um,962053
+marapi_tdi_eco,power_mw,194.948
+marapi_tdi_eco,setup_slack_ns,0.268092
+marapi_tdi_eco,synth_cells,5956
+marapi_tdi_eco,timed_endpoints,8842
+marapi_tdi_eco,wire_length_um,950250
 marapi_tdi_lanes2,bench_line_cycles,576
 marapi_tdi_lanes2,bench_output_latency_cycles,16
-marapi_tdi_lanes2,cell_area_um2,167901
+marapi_tdi_lanes2,cell_area_um2,167148
 marapi_tdi_lanes2,core_area_um2,8.43104e+06
 marapi_tdi_lanes2,die_area_um2,8.57234e+06
-marapi_tdi_lanes2,excepted_endpoints,563
+marapi_tdi_lanes2,excepted_endpoints,562
 marapi_tdi_lanes2,exceptions,10
-marapi_tdi_lanes2,hold_slack_ns,0.045304
+marapi_tdi_lanes2,hold_slack_ns,0.039189
 marapi_tdi_lanes2,max_delays_ns,120.748
 marapi_tdi_lanes2,period_ns,8.474
-marapi_tdi_lanes2,power_mw,178.869
-marapi_tdi_lanes2,setup_slack_ns,0.700919
-marapi_tdi_lanes2,synth_cells,5936
-marapi_tdi_lanes2,timed_endpoints,8800
-marapi_tdi_lanes2,wire_length_um,933186
+marapi_tdi_lanes2,power_mw,178.864
+marapi_tdi_lanes2,setup_slack_ns,0.629609
+marapi_tdi_lanes2,synth_cells,5956
+marapi_tdi_lanes2,timed_endpoints,8842
+marapi_tdi_lanes2,wire_length_um,925352
 tdi_partition,bench_line_cycles,576
 tdi_partition,bench_output_latency_cycles,17
 tdi_partition,cell_area_um2,436153
