@@ -2,10 +2,137 @@
 marapi-tdi Release Notes
 ==========================
 
+Releases 1.0.1 and 1.1.1
+========================
+
+Releases 1.0.1 and 1.1.1 are commit 58eb17b. They mend two faults of the top level's RTL
+that release 1.0 (098faa7) and release 1.1 (cb6426e) share, and they change nothing else.
+Their builds and sign-off runs are of commit e73aa01 (runs/25), and 58eb17b adds the
+sign-off record of those runs.
+
+- A cut line freed the slot of an output that had not been kept. When line n-1 was found
+  cut at the start of line n, line control cleared the busy bits of slots n-4 to n by
+  number. Where one of those outputs had been lost to an overflow, or not kept because its
+  line was priming, its slot still held the output eight lines earlier, which waited for the
+  framer. A later line start kept a new output in that slot, and the waiting output left
+  with wrong sums. Line control now holds the keep decisions of the last five line starts
+  and clears only the slots of kept outputs (Specification, section Busy bits). The
+  backpressure_long run now holds this case, and it fails on the earlier RTL at both lane
+  settings.
+- A metrology reset alone could commit a corrupted packet. Either reset pin cleared the
+  FIFO's read side and the packet parser asynchronously, at any point of a clk cycle, while
+  the registers that commit a packet take the core reset only and could take a mix of
+  cleared and uncleared bits. The read side is now reset by ``rst_n`` and by the write
+  side's reset through a two-flop synchronizer on clk, just after an edge, so a packet is
+  committed whole or lost whole. ``met_ready`` rises one or two ``met_clk`` edges later
+  after a reset (Interface Specification, section Handshake and crossing). No run at the
+  ports can show the race, because zero-delay simulation clears every source in the same
+  instant.
+
+Only the top levels change. The partitions, their closure ECOs and the dark-level ECO are
+built again from unchanged inputs and give the figures of releases 1.0 and 1.1 again. Each
+top is laid out anew from synthesis. Release 1.0.1's top also gets a last closure round on
+its own extraction (``flow/marapi_tdi/eco_last.tcl``), as the derivative's top has, since
+the new layout left one buffer on a net to the partitions at 620 fF against its 600 fF
+limit. The dark-level ECO's top step then sizes no cell.
+
+Sign-off state
+--------------
+
+Both designs were built from an empty build folder in a clone of e73aa01, where the
+sign-off command compares the locked limits, with the steps of ``make signoff`` and ``make
+signoff-lanes2`` (runs/25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict (runs/25)
+   * - ``tdi_partition``
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``marapi_tdi``
+     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+   * - ``tdi_partition_eco``
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``marapi_tdi_eco``
+     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+   * - ``tdi_partition_lanes2``
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``marapi_tdi_lanes2``
+     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+
+.. list-table:: Top-level figures against the earlier releases
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.0.1
+     - release 1.1
+     - release 1.1.1
+   * - top setup slack, slow
+     - +0.327 ns
+     - +0.259 ns
+     - +0.701 ns
+     - +0.630 ns
+   * - top hold slack, fast
+     - +0.079 ns
+     - +0.003 ns
+     - +0.045 ns
+     - +0.039 ns
+   * - flat timing, setup and hold
+     - +0.090 ns, +0.026 ns
+     - +0.090 ns, +0.026 ns
+     - +0.078 ns, +0.056 ns
+     - +0.078 ns, +0.056 ns
+   * - through every instance's pins, setup and hold
+     - +0.237 ns, +0.105 ns
+     - +0.131 ns (``rst_n`` recovery into ``u_partition_3``), +0.065 ns
+     - +0.447 ns, +0.217 ns
+     - +0.426 ns (``rst_n`` recovery into ``u_partition_3``), +0.210 ns
+   * - top cells, synthesis and final
+     - 5,936, 8,430
+     - 5,956, 8,492
+     - 5,936, 8,856
+     - 5,956, 8,759
+   * - block cells, final
+     - 130,870
+     - 130,932
+     - 105,336
+     - 105,239
+   * - interface clock skew, slow
+     - 392 ps
+     - 408 ps
+     - 219 ps
+     - 202 ps
+   * - block power at the workload
+     - 195.64 mW with the ECO
+     - 194.95 mW with the ECO
+     - 178.87 mW
+     - 178.86 mW
+
+The ECO'd partition's change is as in release 1.0 (1,921 cells added, 333 removed, 14
+resized, 8 moved, the same list of added instances as ``runs/eco_dark_level_instances.txt``).
+
+Open
+----
+
+- No top is signed off. Each top's DRC item stops at the latch-up deck's time-out, its
+  ``tool:`` row in ``signoff/pending``, as in releases 1.0 and 1.1. Every other deck ends
+  with 0 markers, and the tiled check finds none at either level of either release.
+- Each top's sign-off run failed its record item, because ``runs/signoff.csv`` still held
+  the earlier layouts' figures (562 excepted endpoints against 563 recorded). The figures
+  were renewed from the same databases (``--only`` runs with ``--record``, runs/25), and
+  a whole sign-off run on the renewed record was not made.
+- The interface clock skew, 408 ps (426 ps with the ECO) and 202 ps, misses its
+  100 ps target, as in the earlier releases.
+- The mutant survivors listed under releases 1.0 and 1.1 survive again, and the
+  testbench's limits given in marapi-tdi Verification, section Testbench runs, stand.
+
 Release 1.0
 ===========
 
-Release 1.0 is commit 098faa7. It holds the frozen design (RTL, constraints, flow and
+Release 1.0.1 replaces release 1.0 (section Releases 1.0.1 and 1.1.1). Release 1.0 is
+commit 098faa7. It holds the frozen design (RTL, constraints, flow and
 closure ECOs of both levels), the dark-level ECO as a patch and a database script on the
 frozen partition, the hand-off views of both (``make views`` and ``make eco-views``, whose
 use is given in the Integration Notes), and the checks that the project runs. From this
@@ -290,7 +417,8 @@ The following stays open.
 Release 1.1
 ===========
 
-Release 1.1 is commit cb6426e: the two-lane derivative, ``tdi_partition_lanes2`` placed
+Release 1.1.1 replaces release 1.1 (section Releases 1.0.1 and 1.1.1). Release 1.1 is
+commit cb6426e: the two-lane derivative, ``tdi_partition_lanes2`` placed
 four times in ``marapi_tdi_lanes2``, built from the frozen RTL with the dark-level change
 and two resampler lanes (Specification, section Two-lane derivative). From this commit,
 in a clean clone with an empty build folder, ``make -j3 signoff-lanes2`` built both levels

@@ -65,8 +65,15 @@ Commands
    * - ``scripts/clock_entry.sh``, ``scripts/worst_paths.py LEVEL``
      - One partition's clock entry timed alone, through its view and flat, and the worst
        endpoints of a sign-off run (runs/13).
+   * - ``scripts/reset_pulse.tcl``, ``scripts/reset_pulse.py OUT PORT...``
+     - The pulse shrink and slowest slew from a reset port to every reset pin of a routed
+       database, at the slow corner. Run the Tcl in ``openroad`` with ``PLATFORM_DIR``,
+       ``PULSE_ODB``, ``PULSE_SPEF``, ``PULSE_SDC``, ``PULSE_PORTS``, ``PULSE_OUT`` and, at the
+       top, ``PULSE_LIB`` (the partition's slow view) set, then the Python on ``PULSE_OUT``
+       (runs/25).
    * - ``make partition-place``, ``make partition-eco``, ``make top-eco``
-     - Flow stages and the closure ECOs.
+     - Flow stages and the closure ECOs. Each top has a last closure round in its settings
+       folder (``eco_last.tcl``).
    * - ``make views``
      - The hand-off views of the frozen design in ``build/views/frozen``, with a manifest
        (runs/12). Their use is given in the Integration Notes.

@@ -461,13 +461,44 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
      - as runs/23
      - 24
+   * - release 1.0.1, frozen design
+     - both levels (e73aa01)
+     - partition SIGNOFF PASS, 30 passed; top laid out again with the mends, SIGNOFF FAIL, 29 passed, failed: record, open: drc (its ``tool:`` row); FLAT PASS; skew 408 ps
+     - +0.090 (partition), +0.259 (top)
+     - 0
+     - +0.019 (partition), +0.003 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 8,492 top cells final; 190.93 mW
+     - 25
+   * - release 1.0.1 with the dark-level ECO
+     - both levels (e73aa01)
+     - partition SIGNOFF PASS, 30 passed; top on the ECO partition's views and GDS with no cell sized, SIGNOFF FAIL, 29 passed, failed: record, open: drc (its ``tool:`` row); FLAT PASS; skew 426 ps
+     - +0.095 (partition), +0.268 (top)
+     - 0
+     - +0.046 (partition), +0.003 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 32,198 partition cells final; 194.95 mW
+     - 25
+   * - release 1.1.1
+     - both levels (8b3a199, e73aa01)
+     - partition SIGNOFF PASS, 30 passed; top laid out again with the mends, SIGNOFF FAIL, 29 passed, failed: record, open: drc (its ``tool:`` row); FLAT PASS; skew 202 ps
+     - +0.078 (partition), +0.630 (top)
+     - 0
+     - +0.056 (partition), +0.039 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 8,759 top cells final; 178.86 mW
+     - 25
 
 Pictures
 --------
 
 ``marapi_tdi.png`` and ``tdi_partition.png`` are generated files: ``make pictures`` draws
 them from the final databases of both levels with ``scripts/picture_shapes.tcl`` and
-``flow/common/picture.py``. The committed ones come from the rebuild of runs/11. Set
+``flow/common/picture.py``. The committed partition comes from the rebuild of runs/11, and
+the committed top from release 1.0.1's build of runs/25. Set
 ``PICTURE_PARTITION_DB`` and ``PICTURE_TOP_DB`` to draw other databases:
 ``tdi_partition_eco.png`` is the dark-level ECO's partition of runs/18, drawn with
 ``make pictures PICTURES=build/pictures_eco`` and both variables set to the ECO's final
@@ -475,5 +506,5 @@ databases. The offset registers and the new cones sit in the east part of the ch
 between the two row-buffer banks.
 
 ``tdi_partition_lanes2.png`` and ``marapi_tdi_lanes2.png`` are the two-lane derivative's
-routed partition and top of runs/23, drawn with ``make lanes2-pictures`` (into
+routed partition of runs/23 and top of runs/25, drawn with ``make lanes2-pictures`` (into
 ``build/lanes2/pictures``).
