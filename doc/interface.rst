@@ -166,6 +166,7 @@ pixel of column 128l + b, and all eight lanes carry a pixel in every beat. A bea
 at every rising clk edge at which ``in_valid`` is high. ``in_sol`` is high with beat 0 of
 row 0 and low otherwise. The ingress has no ready, and beats may come back to back or with
 gaps. The line period, from one ``in_sol`` beat to the next, must be at least 576 cycles.
+A core reset restarts this count, so the ``in_sol`` sampled at edge E may come at any time.
 
 The top accepts beats as follows.
 
@@ -210,8 +211,9 @@ same way), and 19 cycles with lines back to back at their full 576-cycle period
 The framer can hold ``out_ready`` low without stopping the ingress, because the sums wait
 in their slots. Output L must have left completely by the start of input line L+7, which
 reuses its slot. With 576-cycle lines and the framer otherwise ready, a single stall shorter
-than about 1,190 cycles loses no line. That is three line periods (1,728 cycles) less the
-531 cycles from the start of line L+4 to the last beat of output L where line L+3 has its
+than about 1,150 cycles (1,190 with two lanes) loses no line. That is three line periods
+(1,728 cycles) less the time from the start of line L+4 to the last beat of output L, which
+is up to 20 cycles of latency and a line of up to about 551 cycles where line L+3 has its
 spare cycles before its last row, so that its last row-3 beat comes in the cycle before
 line L+4 starts. A longer stall loses whole lines and sets ``sts_overflow``.
 
@@ -678,6 +680,10 @@ Edge E is the second rising clk edge at which ``rst_n`` is high, the edge at whi
 synchronized core reset releases. The ingress pins are registered by flops that take their
 reset from the pin, so they already sample at edge E, and the line logic that judges the
 beat is out of reset from E on.
+
+``met_clk`` may start at any time after the release. ``met_ready`` then follows the table
+in section Handshake and crossing from its first edges, and the clk domain runs with the
+reset values meanwhile.
 
 .. list-table:: Each reset alone
    :header-rows: 1
