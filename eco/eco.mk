@@ -180,8 +180,8 @@ $(ECO_TOP_DARK_BUILD)/dark.done: $(TOP_BUILD)/eco.done $(ECO_PARTITION_BUILD)/ab
 	rm -rf $(ECO_TOP_DARK_RESULTS) && mkdir -p $(ECO_TOP_DARK_RESULTS)
 	cp $(TOP_FROZEN_RESULTS)/5_route.sdc $(ECO_TOP_DARK_RESULTS)/
 	cp $(TOP_FROZEN_RESULTS)/5_route.odb $(ECO_TOP_DARK_RESULTS)/5_4_frozen.odb
-	cp $(TOP_FROZEN_RESULTS)/eco_eco_slow.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_slow.spef
-	cp $(TOP_FROZEN_RESULTS)/eco_eco_fast.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_fast.spef
+	cp $(TOP_FROZEN_RESULTS)/eco_last_slow.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_slow.spef
+	cp $(TOP_FROZEN_RESULTS)/eco_last_fast.spef $(ECO_TOP_DARK_RESULTS)/eco_frozen_fast.spef
 	$(call dark_top_rebase,def,5_4_frozen.odb,)
 	$(call dark_top_rebase,odb,5_4_frozen.odb,5_4_rebased.odb)
 	$(call dark_top_run,5_4_dark_top,5_4_rebased.odb,frozen,5_5_dark_top.odb)

@@ -222,6 +222,33 @@ partition-final: $(PARTITION_BUILD)/final.done
 partition-abstract: $(PARTITION_BUILD)/abstract.done
 partition-eco: $(PARTITION_BUILD)/eco.done
 
+# Release 1.0's top balances its interface clocks after its closure ECO's second round
+# (flow/marapi_tdi/eco_balance.tcl), on the partition's port latency: for each data port, the
+# earliest and latest clock arrival of its registers from the clock port, at the slow corner
+# on the partition's final database (flow/marapi_tdi/port_latency.tcl), in a folder of its own,
+# so that the views that the top reads stay as they are. The derivative balances in its own
+# closure rounds (BALANCE_INTERFACE in its settings), and its stages leave these out.
+TOP_ECO_BALANCE = $(if $(filter marapi_tdi,$(TOP_FLOW)),$(PROJECT_ROOT)/flow/marapi_tdi/eco_balance.tcl \
+  $(addprefix $(PROJECT_ROOT)/scripts/,clock_balance_top.tcl clock_balance_eco.tcl))
+PARTITION_LATENCY_DIR = $(PARTITION_BUILD)/port_latency
+TOP_ECO_BALANCE_LATENCY = $(if $(TOP_ECO_BALANCE),$(PARTITION_LATENCY_DIR)/tdi_partition_port_latency.txt)
+# The table is an input of the top's closure ECO by content. Set PARTITION_VIEWS_READY=1 to
+# take it as it stands, as the views.
+TOP_ECO_BALANCE_LATENCY_DONE = $(if $(TOP_ECO_BALANCE),$(if $(PARTITION_VIEWS_READY),,$(PARTITION_BUILD)/port_latency.done))
+PARTITION_LATENCY_INPUTS = $(PROJECT_ROOT)/flow/marapi_tdi/port_latency.tcl $(PROJECT_ROOT)/flow/common/abstract.tcl \
+  $(addprefix $(PROJECT_ROOT)/scripts/,port_latency.tcl clock_balance_eco.tcl)
+$(PARTITION_BUILD)/hash/port_latency: flow-force
+	@$(call hash_inputs,$@,$(PARTITION_LATENCY_INPUTS))
+$(PARTITION_BUILD)/port_latency.done: $(PARTITION_BUILD)/eco.done $(PARTITION_BUILD)/hash/port_latency
+	@echo "flow: tdi_partition port latency at the slow corner from 6_final"
+	@mkdir -p $(PARTITION_LATENCY_DIR)
+	rm -f $(PARTITION_LATENCY_DIR)/tdi_partition_port_latency.txt
+	$(call orfs,$(PARTITION_BUILD),tdi_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/marapi_tdi/port_latency.tcl \
+	  RUN_LOG_NAME_STEM=port_latency_slow CORNERS=slow VIEW_SOURCE=6_final VIEW_DIR=$(PARTITION_LATENCY_DIR) \
+	  > $(PARTITION_BUILD)/port_latency_slow.log 2>&1 || { tail -20 $(PARTITION_BUILD)/port_latency_slow.log; exit 1; }
+	test -s $(PARTITION_LATENCY_DIR)/tdi_partition_port_latency.txt
+	@touch $@
+
 # Top stages
 TOP_SYNTH_INPUTS = $(TDI_TOP_RTL) $(PROJECT_ROOT)/constraints/marapi_tdi.sdc \
   $(PROJECT_ROOT)/flow/marapi_tdi/config.mk \
@@ -249,8 +276,8 @@ $(TOP_BUILD)/hash/cts: flow-force
 	@$(call hash_inputs,$@,$(TOP_CTS_INPUTS) $(call flow_extra,$(TOP_FLOW),marapi_tdi,clock*.tcl))
 $(TOP_BUILD)/hash/route: flow-force
 	@$(call hash_inputs,$@,$(TOP_ROUTE_INPUTS) $(call flow_extra,$(TOP_FLOW),marapi_tdi,route*.tcl antenna*.tcl))
-$(TOP_BUILD)/hash/eco: flow-force
-	@$(call hash_inputs,$@,$(TOP_ECO_SCRIPTS) $(TOP_ECO_LAST))
+$(TOP_BUILD)/hash/eco: flow-force $(TOP_ECO_BALANCE_LATENCY_DONE)
+	@$(call hash_inputs,$@,$(TOP_ECO_SCRIPTS) $(TOP_ECO_LAST) $(TOP_ECO_BALANCE) $(TOP_ECO_BALANCE_LATENCY))
 
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/hash/synth
 	@echo "flow: marapi_tdi synthesis"
@@ -302,6 +329,15 @@ top_eco_round = $(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
   { tail -20 $(TOP_BUILD)/eco_$(5).log; exit 1; }; \
   grep '^eco: ' $(TOP_BUILD)/eco_$(5).log
 
+# Release 1.0's interface clock balancing, a pass and its extraction: $(1) pass, $(2) the
+# extraction it times on
+top_eco_balance = $(if $(TOP_ECO_BALANCE),$(call orfs,$(TOP_BUILD),marapi_tdi) FLOW_VARIANT=eco run \
+  RUN_SCRIPT=$(firstword $(TOP_ECO_BALANCE)) RUN_LOG_NAME_STEM=5_5_eco_balance_$(1) BALANCE_PASS=$(1) ECO_PARASITICS=$(2) \
+  BALANCE_LATENCY=$(TOP_ECO_BALANCE_LATENCY) > $(TOP_BUILD)/eco_balance_$(1).log 2>&1 || \
+  { tail -20 $(TOP_BUILD)/eco_balance_$(1).log; exit 1; }; \
+  grep -E '^(eco: balance|balance: (partition|routed|balanced|[0-9]+ (pins|cells)))' $(TOP_BUILD)/eco_balance_$(1).log)
+top_eco_balance_extract = $(if $(TOP_ECO_BALANCE),$(call top_eco_extract,5_route.odb,balance$(1)))
+
 # A last closure round on the ECO's own extraction, where the settings folder holds one
 # (eco_last.tcl)
 TOP_ECO_LAST = $(wildcard $(PROJECT_ROOT)/flow/$(TOP_FLOW)/eco_last.tcl)
@@ -319,6 +355,10 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/hash/eco
 	$(call top_eco_extract,5_3_eco_route.odb,route)
 	$(call top_eco_round,5_3_eco_route.odb,route,5_route.odb,1,2)
 	$(call top_eco_extract,5_route.odb,eco)
+	$(call top_eco_balance,1,eco)
+	$(call top_eco_balance_extract,1)
+	$(call top_eco_balance,2,balance1)
+	$(call top_eco_balance_extract,2)
 	$(top_eco_last)
 	$(call eco_finish,$(TOP_BUILD),marapi_tdi,$(TOP_RESULTS),$(TOP_ECO_RESULTS))
 	@touch $@

@@ -112,17 +112,20 @@ fi
 [ $failed = 0 ] && say "commands: $(ls reference | grep -vc environment) targets and steps, and the environment, identical"
 
 # Compute the stage hashes in each clone's own build folder
-# The top's synthesis hash takes in the partition's views: those of the released build where
-# it is given, or else the same stand-ins on both sides.
+# The top's synthesis hash takes in the partition's views, and its closure ECO's hash the
+# partition's port latency table: those of the released build where it is given, or else
+# the same stand-ins on both sides.
 for side in reference work; do
   cd "$build/$side" || stop "no clone $side"
   here=$(pwd -P)
   mkdir -p build/tdi_partition
   if [ -n "$release_build" ]; then
     ln -s "$release_build/tdi_partition/abstract" build/tdi_partition/abstract
+    ln -s "$release_build/tdi_partition/port_latency" build/tdi_partition/port_latency
   else
-    mkdir -p build/tdi_partition/abstract
-    echo stand-in | tee build/tdi_partition/abstract/tdi_partition.lef > build/tdi_partition/abstract/tdi_partition_slow.lib
+    mkdir -p build/tdi_partition/abstract build/tdi_partition/port_latency
+    echo stand-in | tee build/tdi_partition/abstract/tdi_partition.lef build/tdi_partition/abstract/tdi_partition_slow.lib \
+      > build/tdi_partition/port_latency/tdi_partition_port_latency.txt
   fi
   list=$(for hash in $hashes; do echo "$here/build/$hash"; done | grep -v /eco/flow/tdi_partition/hash/synth)
   copy_hash() {

@@ -1,8 +1,9 @@
 # marapi_tdi last closure round
-# On the closure ECO's own extraction, this round gives every driver loaded to more than 97%
-# of its capacitance limit the next drive strength, and reroutes the nets of the cells that
-# changed. After the second round that extraction read a buffer on a net to the partitions
-# at 620 fF against its 600 fF limit, a load that the round's own reroute had left there.
+# On the extraction of the interface clock balancing (eco_balance.tcl), this round gives
+# every driver loaded to more than 97% of its capacitance limit the next drive strength,
+# reroutes the nets of the cells that changed and places the fill. After the closure ECO's
+# second round its extraction read a buffer on a net to the partitions at 620 fF against its
+# 600 fF limit, a load that the round's own reroute had left there.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -15,8 +16,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(BLOCK_DIR)/eco_timing.tcl
 
-# Time on the closure ECO's own extraction
-read_corners eco
+# Time on the balancing's extraction
+read_corners balance2
 report_eco last
 
 remove_fillers
