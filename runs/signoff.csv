@@ -1,34 +1,34 @@
 name,figure,value
 marapi_tdi,bench_line_cycles,576
 marapi_tdi,bench_output_latency_cycles,17
-marapi_tdi,cell_area_um2,163461
+marapi_tdi,cell_area_um2,167348
 marapi_tdi,core_area_um2,8.96166e+06
 marapi_tdi,die_area_um2,9.10818e+06
 marapi_tdi,excepted_endpoints,562
 marapi_tdi,exceptions,10
-marapi_tdi,hold_slack_ns,0.002852
+marapi_tdi,hold_slack_ns,0.052919
 marapi_tdi,max_delays_ns,120.748
 marapi_tdi,period_ns,8.474
-marapi_tdi,power_mw,190.931
-marapi_tdi,setup_slack_ns,0.258923
+marapi_tdi,power_mw,192.411
+marapi_tdi,setup_slack_ns,0.243825
 marapi_tdi,synth_cells,5956
 marapi_tdi,timed_endpoints,8778
-marapi_tdi,wire_length_um,950250
+marapi_tdi,wire_length_um,955253
 marapi_tdi_eco,bench_line_cycles,576
 marapi_tdi_eco,bench_output_latency_cycles,17
-marapi_tdi_eco,cell_area_um2,163461
+marapi_tdi_eco,cell_area_um2,167348
 marapi_tdi_eco,core_area_um2,8.96166e+06
 marapi_tdi_eco,die_area_um2,9.10818e+06
 marapi_tdi_eco,excepted_endpoints,562
 marapi_tdi_eco,exceptions,10
-marapi_tdi_eco,hold_slack_ns,0.002852
+marapi_tdi_eco,hold_slack_ns,0.052919
 marapi_tdi_eco,max_delays_ns,120.748
 marapi_tdi_eco,period_ns,8.474
-marapi_tdi_eco,power_mw,194.948
-marapi_tdi_eco,setup_slack_ns,0.268092
+marapi_tdi_eco,power_mw,196.429
+marapi_tdi_eco,setup_slack_ns,0.252994
 marapi_tdi_eco,synth_cells,5956
 marapi_tdi_eco,timed_endpoints,8842
-marapi_tdi_eco,wire_length_um,950250
+marapi_tdi_eco,wire_length_um,955253
 marapi_tdi_lanes2,bench_line_cycles,576
 marapi_tdi_lanes2,bench_output_latency_cycles,16
 marapi_tdi_lanes2,cell_area_um2,167148
