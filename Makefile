@@ -132,7 +132,8 @@ step-partition-signoff: step-partition-flow
 	@$(call run_step,partition-signoff,$(SIGNOFF) run signoff/tdi_partition.toml -j $(JOBS))
 step-top-flow: step-partition-flow
 	@$(call run_step,top-flow,$(STEP_MAKE) top-eco)
-step-top-signoff: step-top-flow
+# The top's LVS item reads the partition's sign-off, which a run empties first
+step-top-signoff: step-top-flow step-partition-signoff
 	@$(call run_step,top-signoff,$(SIGNOFF) run signoff/marapi_tdi.toml -j $(JOBS))
 step-views: step-partition-signoff step-top-signoff
 	@$(call run_step,views,$(STEP_MAKE) views)
