@@ -10,7 +10,7 @@ if [ "$1" = "--bad" ]; then
   bad=1
   shift
 fi
-ref=${1:-8595e70}
+ref=${1:-208abfa}
 build=$(realpath -m "${BUILD_DIR:-build/release_unchanged}")
 [ $bad = 1 ] && build=$build/bad
 release_build=${RELEASE_BUILD:-}
