@@ -5,10 +5,10 @@ marapi-tdi Release Notes
 Releases 1.0.1 and 1.1.1
 ========================
 
-Releases 1.0.1 and 1.1.1 are commit 58eb17b. They mend two faults of the top level's RTL
-that release 1.0 (098faa7) and release 1.1 (cb6426e) share, and they change nothing else.
-Their builds and sign-off runs are of commit e73aa01 (runs/25), and 58eb17b adds the
-sign-off record of those runs.
+Releases 1.0.1 and 1.1.1 are commit 07876c4. They mend two faults of the top level's RTL
+that release 1.0 (098faa7) and release 1.1 (cb6426e) share, and release 1.0.1's top
+balances its interface clocks on the routed database. Their builds are those of runs/25
+and of the balancing ECO, and one sign-off run of 07876c4 judged every level (runs/26).
 
 - A cut line freed the slot of an output that had not been kept. When line n-1 was found
   cut at the start of line n, line control cleared the busy bits of slots n-4 to n by
@@ -36,30 +36,43 @@ its own extraction (``flow/marapi_tdi/eco_last.tcl``), as the derivative's top h
 the new layout left one buffer on a net to the partitions at 620 fF against its 600 fF
 limit. The dark-level ECO's top step then sizes no cell.
 
+The new layout of release 1.0.1's top widened its interface clock skew from 392 ps to
+408 ps (426 ps with the ECO). The top's tree step delays each partition's clock pin until
+the partition's registers meet the top's mean arrival, and left the four pins 262 ps apart
+and three partitions' port registers up to 400 ps later than the top's interface
+registers. Release 1.0.1's top now runs the derivative's routed balancing twice after its
+closure ECO's second round (``flow/marapi_tdi/eco_balance.tcl``): the four partition clock
+pins come to one arrival, and each top register at a partition data port to that arrival
+plus the partition's latency at its ports, from a table written from the partition's final
+database. Each pass repairs hold and reroutes its nets, and the last round then sizes
+capacitance and places the fill. The skew is 206 ps, and 305 ps with the ECO, whose new
+port registers on ``cfg_data[11:4]`` meet top registers that the frozen build had no reason
+to balance. ``make signoff`` now starts the top's sign-off after the partition's, whose run
+empties the folder that the top's LVS item reads.
+
 Sign-off state
 --------------
 
-Both designs were built from an empty build folder in a clone of e73aa01, where the
-sign-off command compares the locked limits, with the steps of ``make signoff`` and ``make
-signoff-lanes2`` (runs/25).
+One ``make signoff signoff-lanes2`` run in a clean clone of 07876c4, where the sign-off
+command compares the locked limits, judged every level (runs/26).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - verdict (runs/25)
+     - verdict (runs/26)
    * - ``tdi_partition``
      - ``SIGNOFF PASS``, 30 passed
    * - ``marapi_tdi``
-     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+     - ``SIGNOFF OPEN``, 30 passed, open: drc (its ``tool:`` row)
    * - ``tdi_partition_eco``
      - ``SIGNOFF PASS``, 30 passed
    * - ``marapi_tdi_eco``
-     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+     - ``SIGNOFF OPEN``, 30 passed, open: drc (its ``tool:`` row)
    * - ``tdi_partition_lanes2``
      - ``SIGNOFF PASS``, 30 passed
    * - ``marapi_tdi_lanes2``
-     - ``SIGNOFF FAIL``, 29 passed, failed: record, open: drc (its ``tool:`` row)
+     - ``SIGNOFF OPEN``, 30 passed, open: drc (its ``tool:`` row)
 
 .. list-table:: Top-level figures against the earlier releases
    :header-rows: 1
@@ -71,42 +84,42 @@ signoff-lanes2`` (runs/25).
      - release 1.1.1
    * - top setup slack, slow
      - +0.327 ns
-     - +0.259 ns
+     - +0.244 ns
      - +0.701 ns
      - +0.630 ns
    * - top hold slack, fast
      - +0.079 ns
-     - +0.003 ns
+     - +0.053 ns
      - +0.045 ns
      - +0.039 ns
    * - flat timing, setup and hold
      - +0.090 ns, +0.026 ns
-     - +0.090 ns, +0.026 ns
+     - +0.090 ns, +0.022 ns
      - +0.078 ns, +0.056 ns
      - +0.078 ns, +0.056 ns
    * - through every instance's pins, setup and hold
      - +0.237 ns, +0.105 ns
-     - +0.131 ns (``rst_n`` recovery into ``u_partition_3``), +0.065 ns
+     - +0.121 ns (``rst_n`` recovery into ``u_partition_3``), +0.158 ns
      - +0.447 ns, +0.217 ns
      - +0.426 ns (``rst_n`` recovery into ``u_partition_3``), +0.210 ns
    * - top cells, synthesis and final
      - 5,936, 8,430
-     - 5,956, 8,492
+     - 5,956, 8,702
      - 5,936, 8,856
      - 5,956, 8,759
    * - block cells, final
      - 130,870
-     - 130,932
+     - 131,142
      - 105,336
      - 105,239
    * - interface clock skew, slow
      - 392 ps
-     - 408 ps
+     - 206 ps (305 ps with the ECO)
      - 219 ps
      - 202 ps
    * - block power at the workload
      - 195.64 mW with the ECO
-     - 194.95 mW with the ECO
+     - 196.43 mW with the ECO
      - 178.87 mW
      - 178.86 mW
 
@@ -119,12 +132,10 @@ Open
 - No top is signed off. Each top's DRC item stops at the latch-up deck's time-out, its
   ``tool:`` row in ``signoff/pending``, as in releases 1.0 and 1.1. Every other deck ends
   with 0 markers, and the tiled check finds none at either level of either release.
-- Each top's sign-off run failed its record item, because ``runs/signoff.csv`` still held
-  the earlier layouts' figures (562 excepted endpoints against 563 recorded). The figures
-  were renewed from the same databases (``--only`` runs with ``--record``, runs/25), and
-  a whole sign-off run on the renewed record was not made.
-- The interface clock skew, 408 ps (426 ps with the ECO) and 202 ps, misses its
-  100 ps target, as in the earlier releases.
+- The interface clock skew, 206 ps (305 ps with the ECO) and 202 ps, misses its
+  100 ps target, and the skew steps of ``make signoff`` and ``make signoff-lanes2`` fail on
+  it. The partition's port registers spread 312 ps inside it, and the ECO's top registers
+  of ``cfg_data[11:4]`` are not balanced (``signoff/pending``).
 - The mutant survivors listed under releases 1.0 and 1.1 survive again, and the
   testbench's limits given in marapi-tdi Verification, section Testbench runs, stand.
 

@@ -926,8 +926,11 @@ carry no hold check.
 
 The ``clk`` pin is at the middle of the south edge. The top's tree drives the four
 partition clock pins early by the insertion delay of the partition's timing view, so that
-partition and top registers are clocked together within 100 ps at the slow corner. The
-met_clk tree is local to the east end.
+partition and top registers are clocked together within 100 ps at the slow corner. On the
+routed top, the closure ECO then brings the four partition clock pins to one arrival and
+each top register at a partition data port to that arrival plus the partition's latency at
+the ports that it talks to, midway between the earliest and latest port register, and
+repairs hold at both corners. The met_clk tree is local to the east end.
 
 Partition port budgets
 ----------------------

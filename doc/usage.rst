@@ -73,7 +73,9 @@ Commands
        (runs/25).
    * - ``make partition-place``, ``make partition-eco``, ``make top-eco``
      - Flow stages and the closure ECOs. Each top has a last closure round in its settings
-       folder (``eco_last.tcl``).
+       folder (``eco_last.tcl``). Release 1.0.1's top balances its interface clocks ahead of
+       it (``eco_balance.tcl``, twice), on the partition's port latency table, which
+       ``flow/marapi_tdi/port_latency.tcl`` writes in ``build/tdi_partition/port_latency``.
    * - ``make views``
      - The hand-off views of the frozen design in ``build/views/frozen``, with a manifest
        (runs/12). Their use is given in the Integration Notes.

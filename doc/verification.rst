@@ -243,8 +243,8 @@ testbench assertion.
        The half cycle of setup and hold that a real inverted clock costs can be seen only
        by timed simulation or static timing.
      - survives
-   * - 24, ``accumulator.sv:148``, 127 changed to 119 in the test that holds back the
-       dummy pair
+   * - 23 (24 in earlier draws), ``accumulator.sv:148``, 127 changed to 119 in the test
+       that holds back the dummy pair
      - Not visible at the pins. Odd groups never start at pair 119, so the only change is
        the last group of a pass, whose dummy pair (columns 256 and 257) then wraps to
        pair 0. Its phase entries are zero, so its row enable is 0 and it adds 0. Pair 0
@@ -462,8 +462,10 @@ Scan in the testbench
    but do not capture.
 
 Interface clock skew
-   The registers on either side of the partitions' pins differ by up to 392 ps at the
-   slow corner, against 100 ps (see above and ``signoff/pending``). The clock balancing
+   The registers on either side of the partitions' pins differ by up to 206 ps at the
+   slow corner on release 1.0.1's top, 305 ps with the dark-level ECO and 202 ps on release
+   1.1.1's, against 100 ps (runs/26, ``signoff/pending``). Both tops balance their
+   interface clocks on the routed database in their closure ECOs. The clock balancing
    trial of runs/08 (``make partition-balance-trial``) is measured at the placement
    estimate only. The balancing ECO of runs/09 (``make interface-balance-trial``) works
    on routed, extracted databases. It narrows the partition's port registers from 327 to

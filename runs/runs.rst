@@ -491,6 +491,36 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
      - 8,759 top cells final; 178.86 mW
      - 25
+   * - release 1.0.1, frozen design, interface balancing
+     - top (c7fd967), release run at 07876c4
+     - routed balancing ECO (198 + 44 cells); partition SIGNOFF PASS, 30 passed; top SIGNOFF OPEN, 30 passed, open: drc (its ``tool:`` row); FLAT PASS; skew 206 ps
+     - +0.090 (partition), +0.244 (top)
+     - 0
+     - +0.019 (partition), +0.053 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 8,702 top cells final; 192.41 mW
+     - 26
+   * - release 1.0.1 with the dark-level ECO
+     - both levels (07876c4)
+     - partition SIGNOFF PASS, 30 passed; top on the ECO partition's views with no cell sized, SIGNOFF OPEN, 30 passed, open: drc (its ``tool:`` row); FLAT PASS; skew 305 ps
+     - +0.095 (partition), +0.253 (top)
+     - 0
+     - +0.046 (partition), +0.053 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 196.43 mW
+     - 26
+   * - release 1.1.1
+     - both levels (07876c4)
+     - nothing rebuilt; partition SIGNOFF PASS, 30 passed; top SIGNOFF OPEN, 30 passed, open: drc (its ``tool:`` row); FLAT PASS; skew 202 ps
+     - +0.078 (partition), +0.630 (top)
+     - 0
+     - +0.056 (partition), +0.039 (top)
+     - 0
+     - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
+     - 8,759 top cells final; 178.86 mW
+     - 26
 
 Pictures
 --------
@@ -498,7 +528,7 @@ Pictures
 ``marapi_tdi.png`` and ``tdi_partition.png`` are generated files: ``make pictures`` draws
 them from the final databases of both levels with ``scripts/picture_shapes.tcl`` and
 ``flow/common/picture.py``. The committed partition comes from the rebuild of runs/11, and
-the committed top from release 1.0.1's build of runs/25. Set
+the committed top from release 1.0.1's balanced build of runs/26. Set
 ``PICTURE_PARTITION_DB`` and ``PICTURE_TOP_DB`` to draw other databases:
 ``tdi_partition_eco.png`` is the dark-level ECO's partition of runs/18, drawn with
 ``make pictures PICTURES=build/pictures_eco`` and both variables set to the ECO's final
