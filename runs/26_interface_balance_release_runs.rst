@@ -178,3 +178,5 @@ CI
 
 ``.ci/run`` on a clean clone of 07876c4 beside the locked files, with an empty ``HOME`` and
 ``CI_JOBS=4``, passed in 17 min 39 s while the sign-off runs went on.
+On a clean clone of 295980c, the commit that records these runs, with ``CI_JOBS=8`` and an
+empty ``HOME``, it passed in 11 min 4 s, and ``make release-unchanged`` passed against 208abfa.
