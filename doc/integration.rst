@@ -259,8 +259,8 @@ Clock latency
 
 The timing views state the clock latency of each level as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of its clock pins. ``clock_latency.txt`` lists them. The figures
-below are for a rising edge, without the 5% on-chip variation derates, from the views of
-runs/12.
+below are for a rising edge, without the 5% on-chip variation derates, from release
+1.0.1's views (runs/26).
 
 .. list-table:: Clock tree path stated by the views, in ns
    :header-rows: 1
@@ -291,31 +291,30 @@ runs/12.
      -
    * - ``marapi_tdi``
      - slow
-     - 1.853
-     - 2.064
-     - 0.478
-     - 0.498
+     - 3.541
+     - 2.035
+     - 0.470
+     - 0.493
    * - ``marapi_tdi``
      - typical
-     - 2.264
-     - 1.319
-     - 0.309
-     - 0.330
+     - 2.275
+     - 1.350
+     - 0.304
+     - 0.322
    * - ``marapi_tdi``
      - fast
-     - 1.586
-     - 0.921
-     - 0.216
-     - 0.239
+     - 1.596
+     - 0.977
+     - 0.212
+     - 0.228
 
 The partition's figures cover its registers and SRAM clock pins. Do not use the top's
 ``clk`` figures as they stand. ``write_timing_model`` picks the earliest and the latest
 register with each partition's own tree counted in, but where that register is inside a
-partition it writes only the arrival at the partition's ``clk`` pin. At the slow corner
-both figures are such arrivals, and at the typical and fast corners the maximum is, so
-there it comes out below the minimum. Use instead the latency that ``make views`` reports
-with the partitions' trees counted in (``marapi_tdi_latency_<corner>.txt``), which
-includes the 5% derates.
+partition it writes only the arrival at the partition's ``clk`` pin. At every corner the
+maximum is such an arrival, so it comes out below the minimum. Use instead the latency that
+``make views`` reports with the partitions' trees counted in
+(``marapi_tdi_latency_<corner>.txt``), which includes the 5% derates.
 
 .. list-table:: Latency of ``clk`` at the block's registers, partitions included, in ns
    :header-rows: 1
@@ -324,27 +323,29 @@ includes the 5% derates.
      - earliest register
      - latest register
    * - slow
-     - 3.35 (top, ``u_drift_unit``)
-     - 4.31 (in ``u_partition_1``, its ``clk`` pin at 2.17)
+     - 3.36 (top, ``u_drift_unit``)
+     - 4.31 (top, ``u_lane_distributor``)
    * - typical
-     - 2.15 (top, ``u_drift_unit``)
-     - 2.81 (in ``u_partition_1``, its ``clk`` pin at 1.38)
+     - 2.16 (top, ``u_drift_unit``)
+     - 2.84 (in ``u_partition_2``, its ``clk`` pin at 1.42)
    * - fast
-     - 1.51 (top, ``u_drift_unit``)
-     - 2.04 (in ``u_partition_3``, its ``clk`` pin at 0.97)
+     - 1.52 (top, ``u_drift_unit``)
+     - 2.10 (in ``u_partition_2``, its ``clk`` pin at 1.03)
 
 The block's port budgets count from the mean arrival at its own registers, so balance your
 clock tree to the ``clk`` pin against that insertion delay, not against the pin. The
-interface clock skew inside the block is 392 ps against the 100 ps target and stands open
-in ``signoff/pending``. The ``met_clk`` tree is local to the east end.
+interface clock skew inside the block is 206 ps, 305 ps with the dark-level ECO, against
+the 100 ps target (runs/26), and stands open in ``signoff/pending``. The ``met_clk`` tree
+is local to the east end.
 
 Release 1.1
 -----------
 
 ``make lanes2-views`` writes the two-lane derivative's views, 48 files with the manifest,
-to ``build/views/lanes2`` (runs/23). There the top's timing views state the latency of
-``clk`` with the partitions' trees counted in, as ``make views`` reports it for release
-1.0 (derated), so the top's ``clk`` figures can be used as they stand:
+to ``build/views/lanes2``. There the top's timing views state the latency of ``clk`` with
+the partitions' trees counted in, as ``make views`` reports it for release 1.0 (derated),
+so the top's ``clk`` figures can be used as they stand. From release 1.1.1's views
+(runs/26):
 
 .. list-table:: Latency of ``clk`` at the derivative's registers, partitions included, in ns
    :header-rows: 1
@@ -353,17 +354,17 @@ to ``build/views/lanes2`` (runs/23). There the top's timing views state the late
      - earliest
      - latest
    * - slow
-     - 1.77 (in ``u_partition_2``, its ``clk`` pin at 0.98)
-     - 3.17 (in ``u_partition_1``, its ``clk`` pin at 1.11)
+     - 1.77 (in ``u_partition_0``, its ``clk`` pin at 0.97)
+     - 3.18 (in ``u_partition_1``, its ``clk`` pin at 1.11)
    * - typical
      - 1.21 (in ``u_partition_0``, its ``clk`` pin at 0.65)
-     - 2.18 (in ``u_partition_1``, its ``clk`` pin at 0.74)
+     - 2.19 (in ``u_partition_1``, its ``clk`` pin at 0.75)
    * - fast
      - 0.89 (in ``u_partition_0``, its ``clk`` pin at 0.47)
-     - 1.63 (in ``u_partition_1``, its ``clk`` pin at 0.54)
+     - 1.64 (in ``u_partition_1``, its ``clk`` pin at 0.55)
 
 The partition view states 0.794 to 2.068 ns at the slow corner for its own tree. The
-derivative's interface clock skew is 219 ps against the 100 ps target (runs/23).
+derivative's interface clock skew is 202 ps against the 100 ps target (runs/26).
 
 Supplies
 ========

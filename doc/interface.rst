@@ -731,8 +731,9 @@ two-flop synchronizers (the top's core reset, each partition's own and both FIFO
 a pulse that one of them misses would reset one part of the block and not another. At the
 slow corner the flops need 1.3 ns low at the slowest slew of the reset trees (0.80 ns), and
 the trees shrink a pulse by up to 0.52 ns from the pin to a flop, 0.32 ns in the top and
-0.20 ns in a partition (release 1.0.1, runs/25, and the same on its balanced top, runs/26). The 4 ns keeps twice that in hand and stays within one clk cycle, so the one-cycle
-``rst_n`` pulse of the table in section Handshake and crossing is legal.
+0.20 ns in a partition (release 1.0.1, runs/26). The 4 ns keeps twice that in hand and
+stays within one clk cycle, so the one-cycle ``rst_n`` pulse of the table in section
+Handshake and crossing is legal.
 
 Output lines
 ============

@@ -967,15 +967,17 @@ less the 250 ps setup uncertainty, 8.224 ns, between the top and the partition.
 The inside need is the share less the partition's worst slack on those ports in its
 sign-off 6 at the slow corner. The skew between a top register and a partition register on
 the same path comes out of that slack. The split was first made for 100 ps of skew. The
-skew measured on the routed design is 392 ps (``signoff/pending``), and the smallest inside
-slack, 835 ps on ``rst_n``, still covers it, so the budgets stand unchanged. Hold is judged
-with a minimum input delay of 0, which leaves the partition 102 ps at the fast corner on
-``pix_lane_b``. The top's registers add their own clock-to-output and wire to that.
+skew measured on the routed design is 206 ps, 305 ps with the dark-level ECO (runs/26,
+``signoff/pending``). The smallest inside slack, 835 ps on ``rst_n``, still covers it, so
+the budgets stand unchanged. Hold is judged with a minimum input delay of 0, which leaves
+the partition 102 ps at the fast corner on ``pix_lane_b``. The top's registers add their
+own clock-to-output and wire to that.
 
 Flat timing of the routed design (``scripts/flat_timing.sh``) times every path across the
 four boundaries with the real clock arrivals. Its worst slacks through each instance's
-ports are at least +0.237 ns for setup (``rst_n``, from the top's own 3.8 ns input budget)
-and +0.105 ns for hold (``pix_`` at the fast corner), in every instance. The ``part_id``
+ports are at least +0.121 ns for setup (``rst_n`` recovery into ``u_partition_3`` from the
+top's own 3.8 ns input budget, slow corner) and +0.158 ns for hold (``pix_`` into
+``u_partition_3``, fast corner), in every instance (release 1.0.1, runs/26). The ``part_id``
 pins are tied at the top and carry no path. ``res_sol`` has no load at the top, because the
 output merger counts a line's pairs itself and reads ``res_sol`` only in a simulation
 assertion, so the top's synthesis removes the wire.
