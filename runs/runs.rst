@@ -521,6 +521,16 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks, 5 of 6 extra decks at the top); LVS clean
      - 8,759 top cells final; 178.86 mW
      - 26
+   * - DRC item tried again
+     - three tops (runs/26 databases), at 4410b4a
+     - ``signoff run --only drc`` at each top: SIGNOFF PARTIAL, open: drc (latch-up deck at the 180-minute time-out, the ``tool:`` rows)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (main decks, wells, 5 of 6 extra decks at each top)
+     - n/a
+     - 27
 
 Pictures
 --------
