@@ -19,8 +19,8 @@ runs/26 in the build folder:
    build/views/frozen/marapi_tdi_latency_slow.txt  latest 4.31 at u_lane_distributor.pix_halo[41]
    build/views/lanes2/clock_latency.txt  marapi_tdi_slow clk 1.77 to 3.18 ns (derated)
 
-No build input changed. ``.ci/run`` passed on a clean clone of 4410b4a (CI_JOBS=8, empty
-HOME, 12 min 1 s).
+No build input changed. ``.ci/run`` passed on a clean clone of f4925a4, the commit that
+adds this record (CI_JOBS=8, empty HOME, exit 0 in 676 s).
 
 The DRC item of each top, tried again
 -------------------------------------
