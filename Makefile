@@ -14,11 +14,12 @@ include eco/eco.mk
 include flow/views.mk
 include flow/lanes2.mk
 
-# Function checks at both levels: lock, design rules, bench, coverage, mutants
+# Function checks at both levels: lock, design rules, bench, coverage, mutants, and the
+# configuration's planted faults
 function:
 	@for level in $(LEVELS); do \
 	  echo "== function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants,faults \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
@@ -31,7 +32,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x floorplan_bad -x fourstate_bad.patch -x latchup_bad.py -x 'dark_level.*' tests/cases build/cases && \
+	diff -r -x floorplan_bad -x fourstate_bad.patch -x last_pair_bad.patch -x latchup_bad.py -x 'dark_level.*' tests/cases build/cases && \
 	  echo "cases match the model"
 
 # Short run of the other resampler lane setting

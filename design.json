@@ -68,6 +68,7 @@
       "+test=extremes",
       "+test=backpressure400",
       "+test=backpressure_long",
+      "+test=late_stall",
       "+test=midline_writes",
       "+test=core_reset",
       "+test=met_reset",

@@ -24,6 +24,9 @@ $(ECO_BUILD)/source.done: $(ECO_BUILD)/hash/source
 	  patch -d $(ECO_SOURCE) -p1 -F0 -N --batch --no-backup-if-mismatch -i $$patch || \
 	    { echo "eco: $$(basename $$patch) does not apply"; exit 1; }; \
 	done
+	# runs.patch adds dark_level to descriptions that already hold twelve runs, the most
+	# that the sign-off command takes; the derived levels run late_stall as an extra bench
+	python3 $(PROJECT_ROOT)/scripts/eco_designs.py --set-aside --copy $(ECO_SOURCE)
 	# The ECO's sign-off runs from the copy's root, where the bench finds the patched case
 	# files; the copy's build folder is this one
 	ln -s ../.. $(ECO_SOURCE)/build

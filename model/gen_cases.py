@@ -481,9 +481,31 @@ def case_back_to_back():
     return c
 
 
+def case_late_stall():
+    c = Case('late_stall')
+    c.op(allow(0))
+    c.met(drift(shift=-70, yaw=-25, mag=-1000), wait=True)
+    c.idle(150)
+
+    # The framer stalls while output line 2 is in partition 3's quarter, its beats 384 to
+    # 511, which leave in about beats 340 to 470 of line 6. The stall lasts past the start
+    # of line 9, which decides output line 10 in the same slot, so output line 10 is lost
+    # and sts_overflow rises. Output lines 3 to 9 were kept before the stall, and the
+    # backlog loses output lines 11 to 17 as well; 18 to 20 leave again.
+    plan = {6: {400: [allow(1 << STS_OVERFLOW), ('ready', READY_LOW_FOR, 3 * LINE_PERIOD)]},
+            9: {1: [expect(STS_OVERFLOW, 1, 20)]},
+            18: {50: [met_op(c, clear(1))],
+                 300: [expect(STS_OVERFLOW, 0), allow(0)]}}
+    for n in range(24):
+        c.line(1200 + n, kind=(0, 3, 2)[n % 3], events=plan.get(n))
+    c.op(expect(STS_OVERFLOW, 0, 0))
+    c.end(drain=1800)
+    return c
+
+
 CASES = [case_workload, case_nodrift, case_extremes, case_backpressure400,
          case_backpressure_long, case_midline_writes, case_core_reset, case_met_reset,
-         case_lost_beat, case_line_step, case_back_to_back]
+         case_lost_beat, case_line_step, case_back_to_back, case_late_stall]
 
 
 # Serialisation

@@ -8,6 +8,12 @@ change, and every RTL, bench and case path, taken from the copy; the copy's root
 include folder, since the patched bench includes its own files by paths from there. --check compares the
 committed files with what the script would write and fails on any difference.
 
+The patches add dark_level to the released descriptions, which already hold the sign-off
+command's twelve runs. --set-aside, a step of the copy rule (make eco-source), takes the runs
+of SET_ASIDE out of the copy's two descriptions after the patches, and fails unless each is
+there once. --check also fails unless each derived level's configuration
+(signoff/LEVEL.toml) runs them as an extra bench, where they count for coverage and mutants.
+
 With --lanes2 the script writes or checks the two-lane derivative's descriptions instead,
 designs/tdi_partition_lanes2.json and designs/marapi_tdi_lanes2.json, which are generated
 the same way. They add TDI_LANES2 to the design's defines, which the sign-off command also
@@ -19,6 +25,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COPY = "build/eco/src"
@@ -27,6 +34,9 @@ PAIRS = [("designs/tdi_partition.json", "designs/tdi_partition_eco.json"),
 LANES2_PAIRS = [("designs/tdi_partition.json", "designs/tdi_partition_lanes2.json"),
                 ("design.json", "designs/marapi_tdi_lanes2.json")]
 LANES2_DEFINES = ["TDI_LANES2"]
+# Runs of the released descriptions that the derived ones leave out; dark_level takes the
+# twelfth place
+SET_ASIDE = ["+test=late_stall"]
 
 
 def patched_files():
@@ -90,6 +100,36 @@ def describe_lanes2(source, target, changed):
     return design
 
 
+def set_aside(copy):
+    """Take the SET_ASIDE runs out of the copy's descriptions, one line each."""
+    for source in sorted({source for source, _ in PAIRS + LANES2_PAIRS}):
+        path = os.path.join(copy, source)
+        with open(path) as handle:
+            text = handle.read()
+        for run in SET_ASIDE:
+            line = f'      "{run}",\n'
+            if text.count(line) != 1:
+                sys.exit(f"eco_designs: {source} in the copy does not list {run} once")
+            text = text.replace(line, "")
+        json.loads(text)
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"eco_designs: set aside {', '.join(SET_ASIDE)} in the copy's {source}")
+
+
+def extra_bench_missing(target):
+    """The SET_ASIDE runs that the level's configuration does not run as an extra bench."""
+    level = os.path.splitext(os.path.basename(target))[0]
+    path = os.path.join(ROOT, "signoff", level + ".toml")
+    if not os.path.exists(path):
+        return [f"signoff/{level}.toml is missing"]
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    runs = [run for extra in config.get("extra_bench", []) for run in extra.get("plusargs", [])]
+    return [f"signoff/{level}.toml does not run {run} as an extra bench"
+            for run in SET_ASIDE if run not in runs]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true")
@@ -97,9 +137,17 @@ def main():
                         help="root under which --check reads the committed files (for the bad case)")
     parser.add_argument("--lanes2", action="store_true",
                         help="the two-lane derivative's descriptions in place of the ECO's")
+    parser.add_argument("--set-aside", action="store_true",
+                        help="take the SET_ASIDE runs out of the copy's descriptions")
+    parser.add_argument("--copy", default=os.path.join(ROOT, COPY),
+                        help="the patched copy for --set-aside (default: build/eco/src)")
     args = parser.parse_args()
+    if args.set_aside:
+        set_aside(args.copy)
+        return
     changed = patched_files()
     stale = []
+    missing = []
     for source, target in LANES2_PAIRS if args.lanes2 else PAIRS:
         if args.lanes2:
             design = describe_lanes2(source, target, changed)
@@ -111,13 +159,17 @@ def main():
             current = open(target_path).read() if os.path.exists(target_path) else ""
             if current != text:
                 stale.append(target)
+            missing += extra_bench_missing(target)
         else:
             with open(target_path, "w") as handle:
                 handle.write(text)
             print(f"eco_designs: wrote {target}")
     if args.check:
+        for line in missing:
+            print("eco_designs: FAIL, " + line)
         if stale:
             print("eco_designs: FAIL, not as generated: " + ", ".join(stale))
+        if stale or missing:
             sys.exit(1)
         print("eco_designs: both descriptions are as generated")
 

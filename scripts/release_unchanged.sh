@@ -63,6 +63,10 @@ for side in reference work; do
     patch -d "$clone/build/eco/src" -p1 -F0 -N --batch --no-backup-if-mismatch -i "$patch" > /dev/null ||
       stop "$(basename "$patch") does not apply to $side"
   done
+  if grep -q -- "--set-aside" "$clone/eco/eco.mk"; then
+    python3 "$clone/scripts/eco_designs.py" --set-aside --copy "$clone/build/eco/src" > /dev/null ||
+      stop "the copy's runs cannot be set aside in $side"
+  fi
   ln -s ../.. "$clone/build/eco/src/build"
 done
 

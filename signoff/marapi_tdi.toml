@@ -75,6 +75,12 @@ what = "unread_input"
 names = ["met_data[16]", "met_data[17]", "met_data[18]", "met_data[19]", "met_data[20]", "met_data[21]", "met_data[22]", "met_data[23]", "met_data[24]", "met_data[25]", "met_data[26]", "met_data[27]"]
 reason = "bits 27 to 16 of a metrology word are unused in every packet format (header bits 27:12 and payload bits 30:16 are ignored)"
 
+# A fault that passed every earlier run: the output merger frees a line's slot from beat 384
+# on. The late_stall run stalls the framer in that quarter past the slot's next keep decision.
+[[fault]]
+patch = "tests/cases/last_pair_bad.patch"
+fails = "bench"
+
 # The kit's extra DRC rules run on one core each and took over 40 minutes on the partition;
 # above 10,000 cells a release leaves them out, so the working runs do too.
 [decks]

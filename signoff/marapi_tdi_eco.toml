@@ -76,6 +76,17 @@ what = "unread_input"
 names = ["met_data[16]", "met_data[17]", "met_data[18]", "met_data[19]", "met_data[20]", "met_data[21]", "met_data[22]", "met_data[23]", "met_data[24]", "met_data[25]", "met_data[26]", "met_data[27]"]
 reason = "bits 27 to 16 of a metrology word are unused in every packet format (header bits 27:12 and payload bits 30:16 are ignored)"
 
+# late_stall, a run of the released levels' testbench that this level's description leaves
+# out, since dark_level takes the twelfth place of the sign-off command's twelve runs
+# (scripts/eco_designs.py). As an extra bench it counts for coverage and mutants; the bench
+# item does not run it, and a release run does not count it.
+[[extra_bench]]
+top = "marapi_tdi_tb"
+files = ["build/eco/src/tb/marapi_tdi_tb.sv"]
+inc = ["build/eco/src"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_stall"]
+
 # The kit's extra DRC rules run on one core each and took over 40 minutes on the partition;
 # above 10,000 cells a release leaves them out, so the working runs do too.
 [decks]

@@ -73,5 +73,16 @@ what = "unread_input"
 names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "the widest partition register, DARK_OFFSET, is twelve bits wide; the upper data bits of a partition register write are reserved"
 
+# late_stall, a run of the released levels' testbench that this level's description leaves
+# out, since dark_level takes the twelfth place of the sign-off command's twelve runs
+# (scripts/eco_designs.py). As an extra bench it counts for coverage and mutants; the bench
+# item does not run it, and a release run does not count it.
+[[extra_bench]]
+top = "marapi_tdi_tb"
+files = ["build/eco/src/tb/marapi_tdi_tb.sv"]
+inc = ["build/eco/src"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_stall"]
+
 [decks]
 extra_rules = false
