@@ -50,6 +50,18 @@ port registers on ``cfg_data[11:4]`` meet top registers that the frozen build ha
 to balance. ``make signoff`` now starts the top's sign-off after the partition's, whose run
 empties the folder that the top's LVS item reads.
 
+Testbench after the release
+---------------------------
+
+Commit e8d3330 adds a twelfth run to the testbench, late_stall, which stalls the framer
+inside the last quarter of an output line until the next keep decision of its slot. It
+catches a fault of the output merger that freed a slot from beat 384 of its output line,
+and that passed the eleven other runs at both lane settings; the fault is planted in every
+sign-off run of the three-lane top (marapi-tdi Verification, section Planted fault). No RTL
+or stage input changes, so the figures below stand. The ECO's and the derivative's levels,
+whose twelfth run is dark_level, run late_stall as an extra bench, in their coverage and
+mutant checks only (runs/28).
+
 Sign-off state
 --------------
 

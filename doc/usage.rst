@@ -35,7 +35,7 @@ Commands
        checkout, apart from ``make signoff``: 4 h 6 min with ``-j3 JOBS=8
        FLOW_THREADS=8`` (runs/24).
    * - ``make function``
-     - Lock, design, bench, coverage and mutants at both levels.
+     - Lock, design, bench, coverage, mutants and the planted faults at both levels.
    * - ``make lanes2``
      - A bench run of the two-lane setting.
    * - ``make lanes2-cases``
@@ -58,7 +58,8 @@ Commands
      - Regenerates ``tests/cases/`` from the reference model.
    * - ``make eco-source``, ``make eco-function``, ``make eco-bench``
      - The dark-level ECO's copy of the repository with ``eco/*.patch`` applied in
-       ``build/eco/src``, and its function or bench checks at both levels.
+       ``build/eco/src`` and late_stall taken out of its run lists, and its function or
+       bench checks at both levels.
    * - ``make clock-entry-trial``
      - The clock-entry attempt of runs/14 (``CLOCK_ENTRY=1``) to global routing, with the
        interface skew. It is not part of the build.

@@ -12,7 +12,7 @@ project cover what the command does not.
 Testbench runs
 ==============
 
-The testbench has eleven runs, selected by ``+test=NAME``. Each run checks the exact set of
+The testbench has twelve runs, selected by ``+test=NAME``. Each run checks the exact set of
 output lines that must leave, every beat of those lines, the line order and the status
 pins. Unless noted, the runs use the product setting of three resampler lanes.
 
@@ -40,6 +40,13 @@ pins. Unless noted, the runs use the product setting of three resampler lanes.
        is cut after outputs 28 and 29 were lost to an overflow. Their slots still hold
        outputs 20 and 21, which must keep them, so outputs 36 and 37 are lost as well. The
        exact lines lost, ``sts_overflow`` and its clears are checked.
+   * - late_stall
+     - ``out_ready`` low for three line periods from beat 400 of line 6, while output line
+       2 is in its last quarter, partition 3's pairs (near beat 448 of 512 when the stall
+       begins, 445 at two lanes). The stall lasts past the start of line 9, which
+       decides output line 10 in the same slot, so output line 10 must be lost with
+       ``sts_overflow`` and must not leave. The backlog loses output lines 11 to 17 as
+       well, and 18 to 20 must leave. ``sts_overflow`` is then cleared and must stay low.
    * - midline_writes
      - Drift samples and register writes in the middle of lines and rows, a slope
        reversal, ROW_ENABLE changes, writes to unused addresses, reserved packet types and
@@ -120,7 +127,7 @@ Reference model and cases
 
 The reference model (``model/tdi_model.py``) computes the output lines of a run from the
 rules of the specification: resampling, accumulation, slots, priming and cut lines,
-overflow and the drift and register generations. ``model/gen_cases.py`` defines the eleven
+overflow and the drift and register generations. ``model/gen_cases.py`` defines the twelve
 runs and writes their case files to ``tests/cases/``.
 
 .. list-table::
@@ -138,11 +145,12 @@ runs and writes their case files to ``tests/cases/``.
 Mutants and coverage
 ====================
 
-``make function`` runs the sign-off command with lock, design rules, bench, coverage and
-mutants at both levels. The partition is tested through the top-level testbench. The
-figures below come from ``signoff run signoff/tdi_partition.toml -j 4 --only
-bench,coverage,mutants`` and the same for ``signoff/marapi_tdi.toml``, run on 2026-12-22
-at commit aed2e68 and repeated at commit 7bd6002 with the same survivors.
+``make function`` runs the sign-off command with lock, design rules, bench, coverage,
+mutants and the planted faults at both levels. The partition is tested through the
+top-level testbench. The figures below come from ``signoff run
+signoff/tdi_partition.toml -j 4 --only bench,coverage,mutants`` and the same for
+``signoff/marapi_tdi.toml``, run on 2026-12-22 at commit aed2e68 and repeated at commit
+7bd6002 with the same survivors.
 
 .. list-table:: Function checks, 4 cores
    :header-rows: 1
@@ -162,6 +170,11 @@ Before the back_to_back run the same draw left the partition at 27 of 30. Covera
 at both levels, with at least 90% of lines and 90% of branches covered. The eleven runs
 simulate in 1.6 s together, of which back_to_back takes 0.13 s, so the bench check stays
 at about 40 s, most of it the build.
+
+With late_stall, ``make function`` (8 cores, runs/28) left the same survivors at both
+levels: partition 28 of 30 and 17 of 20, with 98.7% of lines and 96.2%
+of branches covered; top 28 of 30 and 15 of 20, with 99.1% and 97.1%. The twelve runs
+simulate in 2.2 s together.
 
 Survivors and their answers
 ---------------------------
@@ -288,6 +301,28 @@ edges. A copy of ``reset_sync.sv`` that releases at E-1 fails core_reset, as abo
 case of eight lines at a 560-cycle period fails the line period check. These copies
 were built and run outside the repository.
 
+Planted fault
+-------------
+
+One fault is planted by the sign-off command itself. ``signoff/marapi_tdi.toml`` lists
+``tests/cases/last_pair_bad.patch`` as a fault that must fail the bench item, and ``make
+function`` runs that item. The patch changes ``output_merger.sv:43`` to ``pair !=
+7'd127``: the merger marks beats 384 to 510 of an output line as its last beat and beat
+511 not, so the slot's busy bit clears while partition 3's quarter is still leaving. With
+the framer ready the slot is free long before a line start decides its next output, eight
+lines later, so only a stall inside that quarter that lasts past that line start shows the
+fault. The eleven other runs pass with it, at three lanes and at two (``TDI_LANES2``),
+with the RTL assertions on and off (runs/28).
+
+late_stall fails with it. In the sign-off command's fault item (runs/28) the first error
+is the accumulator's assertion that a kept line opens only a free slot
+(``accumulator.sv:533``). The mutant check reads the RTL without assertions, so a copy was
+also built without them (Verilator ``--no-assert``, outside the repository). It fails
+late_stall at the pins, at three lanes and at two, with eight errors: ``sts_overflow``
+does not rise at the start of line 9; output line 2 differs in 49 of its beats from beat
+463 on (52 from beat 460 at two lanes); output line 10, now kept, never leaves; and the
+line after output line 18 differs from output line 19 at beat 0 and never ends.
+
 Other lane setting
 ==================
 
@@ -296,8 +331,9 @@ and runs the workload. It passes, with ``output_latency_cycles`` 16 and ``line_c
 576.
 
 The two-lane derivative of release 1.1 is verified with the dark-level ECO's testbench at
-two lanes: the eleven frozen runs and dark_level, from the project's root, after ``make
-lanes2-cases`` has put dark_level's case files in ``tests/cases``. Both of its levels pass
+two lanes: the eleven runs of release 1.0 and dark_level, from the project's root, after
+``make lanes2-cases`` has put dark_level's case files in ``tests/cases``, and late_stall as
+an extra bench (section Dark-level subtraction run). Both of its levels pass
 the bench, gate-level, coverage and mutant checks of their sign-off runs (runs/23):
 partition 98.0% of lines and 94.5% of branches, 29 of 30 and 18 of 20 mutants caught; top
 98.6% and 96.2%, 29 of 30 and 17 of 20. The marapi-tdi Release Notes give each survivor
@@ -371,13 +407,24 @@ levels; their results are in runs/06 and runs/07.
 Dark-level subtraction run
 ==========================
 
-The dark-level ECO adds one run, dark_level, which brings the testbench to twelve, the most
-that the sign-off command takes. The model change, the case and the testbench's
+The dark-level ECO adds one run, dark_level. The model change, the case and the testbench's
 write-window check come from ``eco/tests.patch``, and ``eco/runs.patch`` adds the run to
 both run lists. ``make eco-source`` applies them with the RTL patch to a copy of the
 repository in ``build/eco/src``, and ``make eco-function`` runs the function checks there.
-The eleven runs above run unchanged on the patched design, where every DARK_OFFSET is 0,
-and must give the frozen design's output lines bit for bit, which they do.
+The eleven runs of release 1.0 run unchanged on the patched design, where every
+DARK_OFFSET is 0, and must give the frozen design's output lines bit for bit, which they
+do.
+
+The released run lists hold twelve runs with late_stall, the most that the sign-off
+command takes, so ``make eco-source`` takes late_stall out of the copy's two run lists
+after the patches (``scripts/eco_designs.py --set-aside``, which fails unless it finds the
+run once in each). The derived levels' configurations, those of the ECO and of the
+two-lane derivative, run late_stall as an extra bench, and ``scripts/eco_designs.py
+--check`` fails if one does not. An extra bench counts for coverage and mutants, but the
+bench item does not run it and a release run does not count it. The copy's own
+configurations of the released levels, which ``make eco-bench`` and ``make eco-function``
+run, do not run late_stall at all. In the coverage and mutant checks of runs/28 late_stall
+passed at both two-lane levels and at both ECO levels.
 
 dark_level has two parts. The first is the workload's sixteen lines at full drift with a
 different DARK_OFFSET on each stage row, set before the first line and changed in line 7.

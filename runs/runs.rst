@@ -531,6 +531,16 @@ the runs that decided something are in the numbered files beside this one.
      - 0 (main decks, wells, 5 of 6 extra decks at each top)
      - n/a
      - 27
+   * - twelfth testbench run
+     - both released levels and the four derived ones, at e8d3330
+     - function checks: late_stall passes, and fails with the planted merger fault (faults item of ``marapi_tdi``); mutants as before at every level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28
 
 Pictures
 --------

@@ -10,7 +10,7 @@ if [ "$1" = "--bad" ]; then
   bad=1
   shift
 fi
-ref=${1:-208abfa}
+ref=${1:-e8d3330}
 build=$(realpath -m "${BUILD_DIR:-build/release_unchanged}")
 [ $bad = 1 ] && build=$build/bad
 release_build=${RELEASE_BUILD:-}

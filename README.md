@@ -66,7 +66,11 @@ both releases. It stands in and is not sign-off. The interface clock skew misses
 target, 206 ps (305 ps with the dark-level ECO) and 202 ps, so the skew steps fail and
 both targets end `failed` on them alone; the miss is listed in `signoff/pending` with its
 cause. Flat timing passes in both modes at the slow and fast corners for both releases.
-`make release-unchanged` shows that later commits leave release 1.0.1's build as it is.
+Commit e8d3330 adds a twelfth testbench run, late_stall, and a planted fault that it
+catches (marapi-tdi Verification, section Planted fault); it changes no RTL and no stage
+input of either release (runs/28). `make release-unchanged` shows that later commits leave
+release 1.0.1's build as it is, against e8d3330, whose stage hashes equal those of the
+release's build commit 208abfa.
 
 ## Releases
 
@@ -96,7 +100,7 @@ the project needs for its sign-off. Only its `SIGNOFF PASS` counts as signed off
 | `make ci` | the checks that CI runs on every landing, about 20 minutes |
 | `make signoff` | the three-lane release from a clean checkout to GDS, with the dark-level ECO, sign-off at both levels, views and own checks (5 h 59 min with `-j3`, runs/19) |
 | `make signoff-lanes2` | the two-lane derivative from a clean checkout to GDS, with sign-off at both levels, views and own checks, apart from `make signoff` (4 h 6 min with `-j3`, runs/24) |
-| `make function` | lock, design, bench, coverage and mutants at both levels |
+| `make function` | lock, design, bench, coverage, mutants and the planted faults at both levels |
 | `make views` | the hand-off views of the three-lane frozen design (Integration Notes) |
 
 Every other command, the folders and the build folder are described in marapi-tdi Usage
