@@ -105,3 +105,12 @@ the files that the release reads and that differ are the run lists, the configur
 the case generator, the fault patch and ``scripts/eco_designs.py``. The script's reference
 is now e8d3330, and ``make release-unchanged`` passes against it, with its bad case
 failing on the partition's stage hashes as it must.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 01bbc79 (CI_JOBS=8, empty ``HOME``) exited 0 in 20 min 34 s.
+The same command on a clean clone of 63c315a, the commit before late_stall, on the same
+machine took 20 min 13 s (mutants 101 s and 330 s there, 99 s and 309 s here; the faults
+item took 14 s), so the run and the fault add about 20 s. Both are slower than the 676 s
+of runs/27, which ran on an earlier machine.
